@@ -56,7 +56,7 @@ package wru_pkg;
   localparam logic [1:0] SPILL_UP_READ_ADDR = 2'd2;
   localparam logic SPILL_DOWN_READ_DATA = 1'b0;
   localparam logic SPILL_DOWN_WRITE_RESP = 1'b1;
-  localparam int SPILL_UP_CREDITS = 8;
+  localparam int SPILL_UP_CREDITS = 4;
 
   // result lane credits between a tile and the merger
   localparam int MERGE_CREDITS = 8;
