@@ -1,0 +1,449 @@
+module wru_distributor
+  import wru_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // row input
+  input  logic                              row_valid,
+  output logic                              row_ready,
+  input  logic [LANES-1:0]                  row_mask,
+  input  logic [LANES-1:0]                  row_start,
+  input  logic                              row_end,
+  input  logic [LANES*ID_W-1:0]             row_id,
+  input  logic [LANES*KEY_W-1:0]            row_key,
+  input  logic [LANES*PAYLOAD_W-1:0]        row_payload,
+
+  // control
+  input  logic                              hold,
+  input  logic [CFG_W-1:0]                  cfg_query,
+  input  logic                              spill_commit_pending,
+  output logic                              any_held,
+  output logic                              idle,
+  output logic [2:0]                        rows_accepted,
+
+  // returns from the engines
+  input  logic [ENGINES*CREDIT_W-1:0]       credit_return,
+  input  logic [ENGINES-1:0]                group_done,
+
+  // distributor register
+  output logic                              dist_valid,
+  output logic [LANES-1:0]                  dist_lane_valid,
+  output logic [LANES-1:0]                  dist_start,
+  output logic [LANES-1:0]                  dist_last,
+  output logic [LANES*ENGINE_W-1:0]         dist_engine,
+  output logic [LANES*ID_W-1:0]             dist_id,
+  output logic [LANES*KEY_W-1:0]            dist_key,
+  output logic [LANES*PAYLOAD_W-1:0]        dist_payload,
+  output logic                              dist_mark_valid,
+  output logic                              dist_mark_spill,
+  output logic [ENGINE_W-1:0]               dist_mark_engine,
+  output logic [CFG_W-1:0]                  dist_cfg
+);
+
+  localparam int BEAT_W = 2 * LANES + 1 + LANES * (ID_W + KEY_W + PAYLOAD_W) + CFG_W;
+  localparam int CREDIT_COUNT_W = $clog2(RING_SLOTS + 1);
+  localparam int DESCRIPTOR_COUNT_W = $clog2(DESCRIPTORS + 1);
+  localparam int ORDER_W = 2 * ENGINES;
+
+  typedef logic [ENGINE_W-1:0] engine_t;
+  typedef logic [ENGINES-1:0] engine_set_t;
+
+  // input register and skid register
+  logic              main_valid;
+  logic [BEAT_W-1:0] main_beat;
+  logic              skid_valid;
+  logic [BEAT_W-1:0] skid_beat;
+  logic              row_ready_q;
+  logic              push;
+  logic              pop;
+  logic [BEAT_W-1:0] row_beat;
+
+  assign row_beat = {cfg_query, row_payload, row_key, row_id, row_end, row_start, row_mask};
+  assign push = row_valid & row_ready_q;
+  assign row_ready = row_ready_q;
+
+  logic main_free;
+  logic main_valid_next;
+  logic skid_valid_next;
+
+  assign main_free = ~main_valid | pop;
+  assign main_valid_next = main_free ? (skid_valid | push) : 1'b1;
+  assign skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      row_ready_q <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      row_ready_q <= ~skid_valid_next & ~hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      main_beat <= skid_valid ? skid_beat : row_beat;
+    end
+    if (push && !main_free) begin
+      skid_beat <= row_beat;
+    end
+  end
+
+  // accepted row count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_accepted <= '0;
+    end else begin
+      rows_accepted <= push ? 3'($countones(row_mask)) : 3'd0;
+    end
+  end
+
+  // fields of the waiting beat
+  logic [LANES-1:0]             main_mask;
+  logic [LANES-1:0]             main_start;
+  logic                         main_end;
+  logic [LANES*ID_W-1:0]        main_id;
+  logic [LANES*KEY_W-1:0]       main_key;
+  logic [LANES*PAYLOAD_W-1:0]   main_payload;
+  logic [CFG_W-1:0]             main_cfg;
+
+  assign {main_cfg, main_payload, main_key, main_id, main_end, main_start, main_mask} = main_beat;
+
+  // distributor state
+  logic [LANES-1:0]             taken;
+  logic                         open_valid;
+  engine_t                      open_engine;
+  engine_set_t                  open_onehot;
+  logic [CREDIT_COUNT_W-1:0]    open_rows;
+  logic                         open_spilled;
+  logic [CREDIT_COUNT_W-1:0]    credit [ENGINES];
+  logic [DESCRIPTOR_COUNT_W-1:0] descriptors [ENGINES];
+  engine_set_t                  held;
+  engine_t                      candidate [LANES];
+  engine_set_t                  candidate_onehot [LANES];
+  logic [2:0]                   candidate_count;
+  engine_t                      search_from;
+
+  // lane decode
+  logic [LANES-1:0] lane_live;
+  logic [LANES-1:0] lane_first;
+  logic [LANES-1:0] lane_start;
+  logic [LANES-1:0] lane_open;
+  logic [LANES-1:0] lane_last;
+  logic [LANES-1:0] later_live;
+  logic [1:0]       lane_group [LANES];
+  logic [2:0]       open_count;
+  logic [2:0]       start_count;
+  logic [2:0]       group_rows [LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_live[i] = main_valid & main_mask[i] & ~taken[i];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_first[i] = lane_live[i];
+      for (int j = 0; j < i; j++) begin
+        lane_first[i] = lane_first[i] & ~lane_live[j];
+      end
+      lane_start[i] = lane_live[i] & (main_start[i] | (lane_first[i] & ~open_valid));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_open[i] = lane_live[i];
+      for (int j = 0; j <= i; j++) begin
+        lane_open[i] = lane_open[i] & ~lane_start[j];
+      end
+      lane_group[i] = 2'($countones(lane_start & LANES'((1 << (i + 1)) - 1)) - 1);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      later_live[i] = 1'b0;
+      for (int j = i + 1; j < LANES; j++) begin
+        later_live[i] = later_live[i] | lane_live[j];
+      end
+      lane_last[i] = lane_live[i] & ~later_live[i] & main_end;
+    end
+    for (int i = 0; i < LANES - 1; i++) begin
+      lane_last[i] = lane_last[i] | (lane_live[i] & lane_start[i+1]);
+    end
+    open_count = 3'($countones(lane_open));
+    start_count = 3'($countones(lane_start));
+    for (int k = 0; k < LANES; k++) begin
+      group_rows[k] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_live[i] && !lane_open[i] && lane_group[i] == 2'(k)) begin
+          group_rows[k] = group_rows[k] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // credit and spill checks for the open group
+  logic [LANES:1] open_credit_at_least;
+  logic [LANES:1] open_rows_past;
+  logic           open_credit_ok;
+  logic           spill_needed;
+  logic           open_ends;
+  logic           end_marker;
+
+  always_comb begin
+    open_credit_at_least = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int k = 1; k <= LANES; k++) begin
+        open_credit_at_least[k] = open_credit_at_least[k] | (open_onehot[e] & (credit[e] >= CREDIT_COUNT_W'(k)));
+      end
+    end
+    for (int k = 1; k <= LANES; k++) begin
+      open_rows_past[k] = open_rows >= CREDIT_COUNT_W'(RING_SLOTS + 1 - k);
+    end
+    open_credit_ok = (open_count == 3'd0) | open_credit_at_least[open_count];
+    spill_needed = open_valid & ~open_spilled & (open_count != 3'd0) & open_rows_past[open_count];
+    open_ends = open_valid & ((|lane_start) | main_end);
+    end_marker = open_ends & (open_count == 3'd0);
+  end
+
+  // issue decision
+  logic can_go;
+  logic groups_ok;
+  logic issue_full;
+  logic issue_partial;
+  logic issue;
+  logic spill_mark;
+  logic [LANES-1:0] issue_lanes;
+
+  assign can_go = main_valid & ~hold & ~spill_needed & open_credit_ok;
+  assign groups_ok = (start_count == 3'd0) | (~spill_commit_pending & (start_count <= candidate_count));
+  assign issue_full = can_go & groups_ok;
+  assign issue_partial = can_go & ~groups_ok & open_valid;
+  assign issue = issue_full | issue_partial;
+  assign spill_mark = main_valid & ~hold & spill_needed;
+  assign issue_lanes = issue_full ? lane_live : lane_open;
+  assign pop = issue_full;
+
+  // distributor register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dist_valid <= 1'b0;
+      dist_lane_valid <= '0;
+      dist_mark_valid <= 1'b0;
+    end else begin
+      dist_valid <= (issue & ((|issue_lanes) | end_marker)) | spill_mark;
+      dist_lane_valid <= issue ? issue_lanes : '0;
+      dist_mark_valid <= (issue & end_marker) | spill_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      dist_start[i] <= lane_start[i] & issue_lanes[i];
+      dist_last[i] <= lane_last[i] & issue_lanes[i];
+      dist_engine[ENGINE_W*i +: ENGINE_W] <= lane_open[i] ? open_engine : candidate[lane_group[i]];
+    end
+    dist_id <= main_id;
+    dist_key <= main_key;
+    dist_payload <= main_payload;
+    dist_mark_spill <= spill_mark;
+    dist_mark_engine <= open_engine;
+    dist_cfg <= main_cfg;
+  end
+
+  // engines that take rows or a new group
+  engine_set_t assigned;
+  logic [2:0]  rows_sent [ENGINES];
+
+  always_comb begin
+    assigned = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      rows_sent[e] = (issue && open_onehot[e]) ? open_count : 3'd0;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (issue_full && 3'(k) < start_count) begin
+        assigned = assigned | candidate_onehot[k];
+        for (int e = 0; e < ENGINES; e++) begin
+          if (candidate_onehot[k][e]) begin
+            rows_sent[e] = group_rows[k];
+          end
+        end
+      end
+    end
+  end
+
+  // descriptors, credits and spill hold per engine
+  engine_set_t held_next;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (spill_mark && open_onehot[e]) begin
+        held_next[e] = 1'b1;
+      end else if (descriptors[e] == DESCRIPTOR_COUNT_W'(DESCRIPTORS)) begin
+        held_next[e] = 1'b0;
+      end else begin
+        held_next[e] = held[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        credit[e] <= CREDIT_COUNT_W'(RING_SLOTS);
+        descriptors[e] <= DESCRIPTOR_COUNT_W'(DESCRIPTORS);
+      end
+      held <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        credit[e] <= credit[e] - CREDIT_COUNT_W'(rows_sent[e]) + CREDIT_COUNT_W'(credit_return[CREDIT_W*e +: CREDIT_W]);
+        descriptors[e] <= descriptors[e] - DESCRIPTOR_COUNT_W'(assigned[e]) + DESCRIPTOR_COUNT_W'(group_done[e]);
+      end
+      held <= held_next;
+    end
+  end
+
+  // open group
+  engine_t last_engine;
+
+  assign last_engine = candidate[2'(start_count - 3'd1)];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+      open_valid <= 1'b0;
+      open_engine <= '0;
+      open_onehot <= '0;
+      open_rows <= '0;
+      open_spilled <= 1'b0;
+    end else begin
+      if (issue_full) begin
+        taken <= '0;
+      end else if (issue_partial) begin
+        taken <= taken | lane_open;
+      end
+
+      if (spill_mark) begin
+        open_spilled <= 1'b1;
+      end
+
+      if (issue_partial || (issue_full && main_end)) begin
+        open_valid <= 1'b0;
+        open_onehot <= '0;
+      end else if (issue_full && start_count != 3'd0) begin
+        open_valid <= 1'b1;
+        open_engine <= last_engine;
+        open_onehot <= candidate_onehot[2'(start_count - 3'd1)];
+        open_rows <= CREDIT_COUNT_W'(group_rows[2'(start_count - 3'd1)]);
+        open_spilled <= 1'b0;
+      end else if (issue_full && !open_spilled) begin
+        open_rows <= open_rows + CREDIT_COUNT_W'(open_count);
+      end
+    end
+  end
+
+  // engines free to take a new group, in round-robin order from search_from
+  engine_set_t     eligible;
+  engine_set_t     listed;
+  logic [ORDER_W-1:0] order;
+  engine_t         found [LANES];
+  engine_set_t     found_onehot [LANES];
+  logic [2:0]      found_count;
+  logic [4:0]      ahead [ORDER_W];
+
+  always_comb begin
+    listed = '0;
+    for (int k = 0; k < LANES; k++) begin
+      listed = listed | candidate_onehot[k];
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      eligible[e] = (descriptors[e] != '0) & (credit[e] >= CREDIT_COUNT_W'(LANES)) & ~held[e] & ~open_onehot[e] & ~listed[e];
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      order[e] = eligible[e] & (engine_t'(e) >= search_from);
+      order[e + ENGINES] = eligible[e] & (engine_t'(e) < search_from);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      found_onehot[k] = '0;
+    end
+    for (int p = 0; p < ORDER_W; p++) begin
+      ahead[p] = 5'($countones(order & ORDER_W'((48'd1 << p) - 48'd1)));
+      for (int k = 0; k < LANES; k++) begin
+        if (order[p] && ahead[p] == 5'(k)) begin
+          found_onehot[k][p % ENGINES] = 1'b1;
+        end
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      found[k] = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (found_onehot[k][e]) begin
+          found[k] = found[k] | engine_t'(e);
+        end
+      end
+    end
+    found_count = 3'd0;
+    for (int k = 0; k < LANES; k++) begin
+      found_count = found_count + 3'(|found_onehot[k]);
+    end
+  end
+
+  // candidate list: the engines of the next new groups, in order
+  logic [2:0] consumed;
+  logic [2:0] remaining;
+  logic [2:0] added;
+  logic [2:0] total;
+
+  always_comb begin
+    consumed = issue_full ? start_count : 3'd0;
+    remaining = candidate_count - consumed;
+    total = ({1'b0, remaining} + {1'b0, found_count} > 4'(LANES)) ? 3'(LANES) : remaining + found_count;
+    added = total - remaining;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_count <= '0;
+      search_from <= '0;
+      for (int k = 0; k < LANES; k++) begin
+        candidate[k] <= '0;
+        candidate_onehot[k] <= '0;
+      end
+    end else begin
+      candidate_count <= total;
+      for (int k = 0; k < LANES; k++) begin
+        if (3'(k) < remaining) begin
+          candidate[k] <= candidate[2'(3'(k) + consumed)];
+          candidate_onehot[k] <= candidate_onehot[2'(3'(k) + consumed)];
+        end else if (3'(k) < total) begin
+          candidate[k] <= found[2'(3'(k) - remaining)];
+          candidate_onehot[k] <= found_onehot[2'(3'(k) - remaining)];
+        end else begin
+          candidate[k] <= '0;
+          candidate_onehot[k] <= '0;
+        end
+      end
+      if (added != 3'd0) begin
+        search_from <= (found[2'(added - 3'd1)] == engine_t'(ENGINES - 1)) ? '0 : found[2'(added - 3'd1)] + engine_t'(1);
+      end
+    end
+  end
+
+  // status
+  logic all_free;
+
+  always_comb begin
+    all_free = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      all_free = all_free & (descriptors[e] == DESCRIPTOR_COUNT_W'(DESCRIPTORS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+      any_held <= 1'b0;
+    end else begin
+      idle <= ~main_valid & ~skid_valid & ~dist_valid & all_free;
+      any_held <= |held_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,418 @@
+module wru_spill_port
+  import wru_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              aresetn,
+  output logic                              draining,
+  output logic                              idle,
+  output logic                              response_error,
+
+  // tile spill channels
+  input  logic [TILES-1:0]                  up_valid,
+  input  logic [TILES*2-1:0]                up_kind,
+  input  logic [TILES*ENGINE_W-1:0]         up_engine,
+  input  logic [TILES*SPILL_ADDR_W-1:0]     up_addr,
+  input  logic [TILES*SPILL_LEN_W-1:0]      up_len,
+  input  logic [TILES*SPILL_DATA_W-1:0]     up_data,
+  output logic [TILES-1:0]                  up_credit,
+  output logic [TILES-1:0]                  down_valid,
+  output logic                              down_kind,
+  output logic [ENGINE_W-1:0]               down_engine,
+  output logic [SPILL_DATA_W-1:0]           down_data,
+  output logic                              down_last,
+  output logic [1:0]                        down_resp,
+
+  // AXI4 master
+  output logic                              awvalid,
+  input  logic                              awready,
+  output logic [ENGINE_W-1:0]               awid,
+  output logic [SPILL_ADDR_W-1:0]           awaddr,
+  output logic [7:0]                        awlen,
+  output logic                              wvalid,
+  input  logic                              wready,
+  output logic [SPILL_DATA_W-1:0]           wdata,
+  output logic [SPILL_DATA_W/8-1:0]         wstrb,
+  output logic                              wlast,
+  input  logic                              bvalid,
+  output logic                              bready,
+  input  logic [ENGINE_W-1:0]               bid,
+  input  logic [1:0]                        bresp,
+  output logic                              arvalid,
+  input  logic                              arready,
+  output logic [ENGINE_W-1:0]               arid,
+  output logic [SPILL_ADDR_W-1:0]           araddr,
+  output logic [7:0]                        arlen,
+  input  logic                              rvalid,
+  output logic                              rready,
+  input  logic [ENGINE_W-1:0]               rid,
+  input  logic [SPILL_DATA_W-1:0]           rdata,
+  input  logic [1:0]                        rresp,
+  input  logic                              rlast
+);
+
+  localparam int SLOTS = SPILL_UP_CREDITS;
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int TILE_INDEX_W = $clog2(TILES);
+  localparam int WRITES_MAX = 16;
+  localparam int WRITE_COUNT_W = $clog2(WRITES_MAX + 1);
+  localparam int WRITE_ORDER_W = $clog2(WRITES_MAX);
+  localparam int READ_COUNT_W = 10;
+
+  typedef logic [TILES-1:0] tile_set_t;
+  typedef logic [TILE_INDEX_W-1:0] tile_index_t;
+
+  logic drain_rst_n;
+  logic buffers_clear;
+  logic drain_mode;
+
+  // core reset registered at the east edge
+  always_ff @(posedge clk) begin
+    drain_rst_n <= rst_n;
+  end
+
+  assign buffers_clear = ~aresetn | ~drain_rst_n | drain_mode;
+
+  // beat buffers, one per tile
+  logic [1:0]              slot_kind [TILES][SLOTS];
+  logic [ENGINE_W-1:0]     slot_engine [TILES][SLOTS];
+  logic [SPILL_LEN_W-1:0]  slot_len [TILES][SLOTS];
+  logic [SPILL_DATA_W-1:0] slot_payload [TILES][SLOTS];
+  logic [SLOT_W-1:0]       write_pointer [TILES];
+  logic [SLOT_W-1:0]       read_pointer [TILES];
+  logic [SLOT_W:0]         occupancy [TILES];
+  tile_set_t               pop;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (up_valid[t]) begin
+        slot_kind[t][write_pointer[t]] <= up_kind[2*t +: 2];
+        slot_engine[t][write_pointer[t]] <= up_engine[ENGINE_W*t +: ENGINE_W];
+        slot_len[t][write_pointer[t]] <= up_len[SPILL_LEN_W*t +: SPILL_LEN_W];
+        if (up_kind[2*t +: 2] == SPILL_UP_WRITE_DATA) begin
+          slot_payload[t][write_pointer[t]] <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
+        end else begin
+          slot_payload[t][write_pointer[t]] <= SPILL_DATA_W'(up_addr[SPILL_ADDR_W*t +: SPILL_ADDR_W]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffers_clear) begin
+      for (int t = 0; t < TILES; t++) begin
+        write_pointer[t] <= '0;
+        read_pointer[t] <= '0;
+        occupancy[t] <= '0;
+      end
+      up_credit <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        if (up_valid[t]) begin
+          write_pointer[t] <= write_pointer[t] + SLOT_W'(1);
+        end
+        if (pop[t]) begin
+          read_pointer[t] <= read_pointer[t] + SLOT_W'(1);
+        end
+        occupancy[t] <= occupancy[t] + (SLOT_W+1)'(up_valid[t]) - (SLOT_W+1)'(pop[t]);
+      end
+      up_credit <= pop;
+    end
+  end
+
+  // buffer heads
+  tile_set_t               head_write_addr;
+  tile_set_t               head_write_data;
+  tile_set_t               head_read_addr;
+  logic [ENGINE_W-1:0]     head_engine [TILES];
+  logic [SPILL_LEN_W-1:0]  head_len [TILES];
+  logic [SPILL_DATA_W-1:0] head_payload [TILES];
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      head_write_addr[t] = (occupancy[t] != '0) & (slot_kind[t][read_pointer[t]] == SPILL_UP_WRITE_ADDR);
+      head_write_data[t] = (occupancy[t] != '0) & (slot_kind[t][read_pointer[t]] == SPILL_UP_WRITE_DATA);
+      head_read_addr[t] = (occupancy[t] != '0) & (slot_kind[t][read_pointer[t]] == SPILL_UP_READ_ADDR);
+      head_engine[t] = slot_engine[t][read_pointer[t]];
+      head_len[t] = slot_len[t][read_pointer[t]];
+      head_payload[t] = slot_payload[t][read_pointer[t]];
+    end
+  end
+
+  // write bursts issued and not yet answered
+  logic [WRITE_COUNT_W-1:0] writes_open;
+  logic [WRITE_COUNT_W-1:0] writes_outstanding;
+  logic [READ_COUNT_W-1:0]  reads_outstanding;
+  logic                     b_taken;
+  logic                     r_taken;
+  logic                     b_delivered;
+
+  // address arbitration
+  logic        address_allowed;
+  logic        aw_free;
+  logic        ar_free;
+  tile_index_t aw_turn;
+  tile_index_t ar_turn;
+  tile_set_t   aw_pick;
+  tile_set_t   ar_pick;
+  logic        aw_issue;
+  logic        ar_issue;
+  tile_index_t aw_tile;
+  tile_index_t ar_tile;
+  logic        order_full;
+
+  assign address_allowed = drain_rst_n & ~drain_mode;
+  assign aw_free = ~awvalid | awready;
+  assign ar_free = ~arvalid | arready;
+
+  always_comb begin
+    aw_pick = '0;
+    ar_pick = '0;
+    for (int p = 2 * TILES - 1; p >= 0; p--) begin
+      if (head_write_addr[p % TILES] && (p >= TILES || p >= int'(aw_turn))) begin
+        aw_pick = tile_set_t'(1) << (p % TILES);
+      end
+      if (head_read_addr[p % TILES] && (p >= TILES || p >= int'(ar_turn))) begin
+        ar_pick = tile_set_t'(1) << (p % TILES);
+      end
+    end
+    aw_tile = '0;
+    ar_tile = '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (aw_pick[t]) begin
+        aw_tile = tile_index_t'(t);
+      end
+      if (ar_pick[t]) begin
+        ar_tile = tile_index_t'(t);
+      end
+    end
+    aw_issue = address_allowed & aw_free & (|aw_pick) & ~order_full & (writes_open != WRITE_COUNT_W'(WRITES_MAX));
+    ar_issue = address_allowed & ar_free & (|ar_pick);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!aresetn) begin
+      awvalid <= 1'b0;
+      arvalid <= 1'b0;
+      aw_turn <= '0;
+      ar_turn <= '0;
+    end else begin
+      if (aw_issue) begin
+        awvalid <= 1'b1;
+        aw_turn <= (aw_tile == tile_index_t'(TILES - 1)) ? '0 : aw_tile + tile_index_t'(1);
+      end else if (awready) begin
+        awvalid <= 1'b0;
+      end
+      if (ar_issue) begin
+        arvalid <= 1'b1;
+        ar_turn <= (ar_tile == tile_index_t'(TILES - 1)) ? '0 : ar_tile + tile_index_t'(1);
+      end else if (arready) begin
+        arvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!aresetn) begin
+      awid <= '0;
+      awaddr <= '0;
+      awlen <= '0;
+      arid <= '0;
+      araddr <= '0;
+      arlen <= '0;
+    end else begin
+      if (aw_issue) begin
+        awid <= head_engine[aw_tile];
+        awaddr <= head_payload[aw_tile][SPILL_ADDR_W-1:0];
+        awlen <= 8'(head_len[aw_tile]);
+      end
+      if (ar_issue) begin
+        arid <= head_engine[ar_tile];
+        araddr <= head_payload[ar_tile][SPILL_ADDR_W-1:0];
+        arlen <= 8'(head_len[ar_tile]);
+      end
+    end
+  end
+
+  // write data follows the addresses in issue order
+  tile_index_t            order_tile [WRITES_MAX];
+  logic [SPILL_LEN_W-1:0] order_len [WRITES_MAX];
+  logic [WRITE_ORDER_W-1:0] order_write;
+  logic [WRITE_ORDER_W-1:0] order_read;
+  logic [WRITE_COUNT_W-1:0] order_count;
+  logic [SPILL_LEN_W-1:0] beat_count;
+  logic                   w_free;
+  logic                   w_issue;
+  logic                   w_last;
+  tile_index_t            w_tile;
+
+  assign order_full = order_count == WRITE_COUNT_W'(WRITES_MAX);
+  assign w_free = ~wvalid | wready;
+  assign w_tile = order_tile[order_read];
+  assign w_last = beat_count == order_len[order_read];
+
+  // while draining, open bursts are finished with empty strobes and no buffer is read
+  assign w_issue = w_free & (order_count != '0) & (drain_mode | ~drain_rst_n | head_write_data[w_tile]);
+
+  always_ff @(posedge clk) begin
+    if (aw_issue) begin
+      order_tile[order_write] <= aw_tile;
+      order_len[order_write] <= head_len[aw_tile];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!aresetn) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      beat_count <= '0;
+      wvalid <= 1'b0;
+    end else begin
+      if (aw_issue) begin
+        order_write <= order_write + WRITE_ORDER_W'(1);
+      end
+      if (w_issue && w_last) begin
+        order_read <= order_read + WRITE_ORDER_W'(1);
+        beat_count <= '0;
+      end else if (w_issue) begin
+        beat_count <= beat_count + SPILL_LEN_W'(1);
+      end
+      order_count <= order_count + WRITE_COUNT_W'(aw_issue) - WRITE_COUNT_W'(w_issue & w_last);
+      if (w_issue) begin
+        wvalid <= 1'b1;
+      end else if (wready) begin
+        wvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_issue) begin
+      wdata <= address_allowed ? head_payload[w_tile] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!aresetn) begin
+      wstrb <= '0;
+      wlast <= 1'b0;
+    end else if (w_issue) begin
+      wstrb <= address_allowed ? '1 : '0;
+      wlast <= w_last;
+    end
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int t = 0; t < TILES; t++) begin
+      pop[t] = (aw_issue & aw_pick[t]) | (ar_issue & ar_pick[t]) | (w_issue & address_allowed & (w_tile == tile_index_t'(t)));
+    end
+  end
+
+  // responses
+  logic                 b_queue_valid [WRITES_MAX];
+  logic [ENGINE_W-1:0]  b_queue_id [WRITES_MAX];
+  logic [1:0]           b_queue_resp [WRITES_MAX];
+  logic [WRITE_ORDER_W-1:0] b_write;
+  logic [WRITE_ORDER_W-1:0] b_read;
+
+  assign b_taken = bvalid & bready;
+  assign r_taken = rvalid & rready;
+  assign b_delivered = b_queue_valid[b_read] & ~r_taken;
+
+  always_ff @(posedge clk) begin
+    if (b_taken) begin
+      b_queue_id[b_write] <= bid;
+      b_queue_resp[b_write] <= bresp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!aresetn) begin
+      bready <= 1'b0;
+      rready <= 1'b0;
+      writes_outstanding <= '0;
+      reads_outstanding <= '0;
+    end else begin
+      bready <= 1'b1;
+      rready <= 1'b1;
+      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(awvalid & awready) - WRITE_COUNT_W'(b_taken);
+      reads_outstanding <= reads_outstanding + READ_COUNT_W'(arvalid & arready) - READ_COUNT_W'(r_taken & rlast);
+    end
+  end
+
+  // responses that arrive while draining are counted and dropped
+  always_ff @(posedge clk) begin
+    if (!aresetn || !address_allowed) begin
+      b_write <= '0;
+      b_read <= '0;
+      for (int i = 0; i < WRITES_MAX; i++) begin
+        b_queue_valid[i] <= 1'b0;
+      end
+      writes_open <= '0;
+      down_valid <= '0;
+      response_error <= 1'b0;
+    end else begin
+      if (b_taken) begin
+        b_queue_valid[b_write] <= 1'b1;
+        b_write <= b_write + WRITE_ORDER_W'(1);
+      end
+      if (b_delivered) begin
+        b_queue_valid[b_read] <= 1'b0;
+        b_read <= b_read + WRITE_ORDER_W'(1);
+      end
+      writes_open <= writes_open + WRITE_COUNT_W'(aw_issue) - WRITE_COUNT_W'(b_delivered);
+
+      down_valid <= '0;
+      if (r_taken) begin
+        down_valid <= tile_set_t'(1) << (rid / ENGINE_W'(ENGINES_PER_TILE));
+      end else if (b_delivered) begin
+        down_valid <= tile_set_t'(1) << (b_queue_id[b_read] / ENGINE_W'(ENGINES_PER_TILE));
+      end
+
+      response_error <= (b_taken & (bresp != 2'b00)) | (r_taken & (rresp != 2'b00));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_taken) begin
+      down_kind <= SPILL_DOWN_READ_DATA;
+      down_engine <= rid;
+      down_data <= rdata;
+      down_last <= rlast;
+      down_resp <= rresp;
+    end else begin
+      down_kind <= SPILL_DOWN_WRITE_RESP;
+      down_engine <= b_queue_id[b_read];
+      down_last <= 1'b1;
+      down_resp <= b_queue_resp[b_read];
+    end
+  end
+
+  // drain on core reset
+  logic channels_empty;
+  logic buffers_empty;
+
+  always_comb begin
+    buffers_empty = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      buffers_empty = buffers_empty & (occupancy[t] == '0);
+    end
+  end
+
+  assign channels_empty = ~awvalid & ~arvalid & ~wvalid & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
+
+  always_ff @(posedge clk) begin
+    if (!aresetn) begin
+      drain_mode <= ~drain_rst_n;
+      idle <= 1'b1;
+    end else begin
+      drain_mode <= ~drain_rst_n | (drain_mode & ~channels_empty);
+      idle <= channels_empty & buffers_empty & (writes_open == '0) & (down_valid == '0);
+    end
+  end
+
+  assign draining = drain_mode | ~drain_rst_n;
+
+endmodule
