@@ -1,0 +1,141 @@
+include flow/config.mk
+include tools/tools.mk
+
+BUILD = build/flow
+RTL = rtl/wru_pkg.sv $(sort $(filter-out rtl/wru_pkg.sv,$(wildcard rtl/*.sv)))
+LEVELS = wru_tile wru
+
+export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
+export TILE_UTILIZATION TILE_ASPECT TILE_CHANNEL TOP_CHANNEL
+export TSV_WIDTH TSV_HEIGHT TSV_HALO TSV_CENTRE TAP_DISTANCE PLACE_DENSITY SCAN_CHAIN_LIMIT
+export FLOW_DIR = flow
+
+.PHONY: all flow flow-background tile top synth pictures check-floorplan check-floorplan-bad clean-flow FORCE
+all: flow
+
+flow: tile top
+
+tile: $(BUILD)/wru_tile/placed.def $(BUILD)/wru_tile/wru_tile.lef $(BUILD)/wru_tile/wru_tile_tt.lib $(BUILD)/wru_tile/wru_tile_ff.lib
+top: $(BUILD)/wru/placed.def
+
+synth: $(BUILD)/wru_tile/synth.v $(BUILD)/wru/synth.v
+
+# the whole flow in the background, with its log in the build folder
+flow-background:
+	@mkdir -p $(BUILD)
+	nohup $(MAKE) flow > $(BUILD)/flow.log 2>&1 &
+	@echo "log: $(BUILD)/flow.log"
+
+# content stamps
+# A stage reruns when the sha256 of its inputs or settings changes. The stamp
+# is rewritten only then, so make sees a new date only on a change of content.
+stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# level settings
+wru_tile_SCAN_CHAINS = $(TILE_SCAN_CHAINS)
+wru_tile_SIGNAL_LAYERS = $(TILE_LAYERS)
+wru_tile_SUPPLY_LAYER = $(TILE_SUPPLY_LAYER)
+wru_tile_CLOCK_LAYERS = $(TILE_CLOCK_LAYERS)
+wru_tile_SCAN_FIRST = 0
+wru_tile_TAP_HALO = 2
+wru_tile_BLACKBOX =
+wru_tile_BLOCK_LEFS =
+wru_tile_BLOCK_LIBS =
+wru_SCAN_CHAINS = $(TOP_SCAN_CHAINS)
+wru_SIGNAL_LAYERS = $(TOP_LAYERS)
+wru_SUPPLY_LAYER = $(lastword $(TOP_SUPPLY_LAYERS))
+wru_CLOCK_LAYERS = $(TOP_CLOCK_LAYERS)
+wru_SCAN_FIRST = 48
+wru_TAP_HALO = 5
+wru_BLACKBOX = wru_tile
+wru_BLOCK_LEFS = $(BUILD)/wru_tile/wru_tile.lef
+wru_BLOCK_LIBS = $(BUILD)/wru_tile/wru_tile_ss.lib
+
+stage_env = LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc \
+  STAGE_IN=$(BUILD)/$(1)/$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) BUILD_DIR=$(BUILD)/$(1) TAP_HALO=$($(1)_TAP_HALO) \
+  SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+  SUPPLY_LAYER=$($(1)_SUPPLY_LAYER) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST=$($(1)_SCAN_FIRST) \
+  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)"
+
+run_stage = $(stage_env) $(call pnr_cmd,flow/$(4).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+define level_flow
+$(BUILD)/$(1)/synth.hash: $(RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $($(1)_BLOCK_LIBS) FORCE
+	$$(call stamp,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $($(1)_BLACKBOX))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	( $$(call synth_cmd,$(1),$(BUILD)/$(1),constraints/$(1).sdc,$(RTL),$($(1)_BLACKBOX),$($(1)_BLOCK_LIBS),$($(1)_BLOCK_LEFS)) ) \
+	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+
+$(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/synth.v constraints/$(1).sdc flow/config.mk flow/load.tcl flow/timing.tcl \
+    flow/floorplan.tcl flow/$(1)_floorplan.tcl flow/$(1)_pins.tcl flow/$(1)_grid.tcl flow/supply_pins.tcl flow/scan_swap.tcl $($(1)_BLOCK_LEFS) FORCE
+	$$(call stamp,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
+	$$(call run_stage,$(1),2_floorplan,,floorplan)
+
+$(BUILD)/$(1)/3_place_global.hash: $(BUILD)/$(1)/2_floorplan.odb constraints/$(1).sdc flow/load.tcl flow/timing.tcl flow/place_global.tcl flow/scan_stitch.tcl FORCE
+	$$(call stamp,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/3_place_global.odb: $(BUILD)/$(1)/3_place_global.hash
+	$$(call run_stage,$(1),3_place_global,2_floorplan,place_global)
+
+$(BUILD)/$(1)/4_placed.hash: $(BUILD)/$(1)/3_place_global.odb constraints/$(1).sdc flow/load.tcl flow/timing.tcl flow/place_detail.tcl flow/report_cells.tcl FORCE
+	$$(call stamp,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/4_placed.odb: $(BUILD)/$(1)/4_placed.hash
+	$$(call run_stage,$(1),4_placed,3_place_global,place_detail)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/4_placed.odb
+	cp $(BUILD)/$(1)/4_placed.def $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
+
+# tile views for the top
+$(BUILD)/wru_tile/abstract.hash: $(BUILD)/wru_tile/4_placed.odb constraints/wru_tile.sdc flow/load.tcl flow/timing.tcl flow/abstract.tcl FORCE
+	$(call stamp,)
+
+$(BUILD)/wru_tile/wru_tile.lef $(BUILD)/wru_tile/wru_tile_ss.lib &: $(BUILD)/wru_tile/abstract.hash
+	VIEW_CORNER=ss $(call run_stage,wru_tile,abstract,4_placed,abstract)
+
+$(BUILD)/wru_tile/wru_tile_tt.lib: $(BUILD)/wru_tile/abstract.hash
+	VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" $(call run_stage,wru_tile,abstract_tt,4_placed,abstract)
+
+$(BUILD)/wru_tile/wru_tile_ff.lib: $(BUILD)/wru_tile/abstract.hash
+	VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" $(call run_stage,wru_tile,abstract_ff,4_placed,abstract)
+
+# checks on the placed levels
+export TILE_SCAN_CHAINS TOP_SCAN_CHAINS TILE_LAYERS TOP_LAYERS
+
+check_env = LEVEL=$(1) CHECK_DEF=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
+
+check-floorplan: check-floorplan-wru_tile check-floorplan-wru
+
+check-floorplan-%: $(BUILD)/%/placed.def
+	$(call check_env,$*,$<) $(call openroad_cmd,scripts/check_floorplan.tcl) > $(BUILD)/$*/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL|check_floorplan| )" $(BUILD)/$*/check_floorplan.log; test $$status -eq 0
+
+# pictures of the placed levels
+picture_env = PICTURE_DEF=$(BUILD)/$(1)/placed.def PICTURE=$(BUILD)/$(1)/placed.png PICTURE_RESOLUTION=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
+
+pictures: $(BUILD)/wru_tile/placed.png $(BUILD)/wru/placed.png
+
+$(BUILD)/wru_tile/placed.png: $(BUILD)/wru_tile/placed.def flow/picture.tcl
+	$(call picture_env,wru_tile,0.25) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru_tile/picture.log 2>&1
+
+$(BUILD)/wru/placed.png: $(BUILD)/wru/placed.def flow/picture.tcl
+	$(call picture_env,wru,0.15) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# test targets
+
+# A placed tile with one SRAM turned to R180 must fail the floorplan check.
+check-floorplan-bad: $(BUILD)/wru_tile/placed.def
+	tclsh tests/cases/turn_macro.tcl $(BUILD)/wru_tile/placed.def $(BUILD)/wru_tile/turned.def
+	$(call check_env,wru_tile,$(BUILD)/wru_tile/turned.def) $(call openroad_cmd,scripts/check_floorplan.tcl) > $(BUILD)/wru_tile/check_turned.log 2>&1; \
+	  status=$$?; grep FAIL $(BUILD)/wru_tile/check_turned.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "is turned R180" $(BUILD)/wru_tile/check_turned.log; then echo "turned macro not caught"; exit 1; fi

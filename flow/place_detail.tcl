@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(STAGE_IN).odb
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/timing.tcl
+set reports $::env(STAGE_OUT)
+
+# electrical repair, which also builds the scan_en buffer tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# placed timing
+estimate_parasitics -placement
+report_worst_slack -max > $reports.timing.txt
+report_tns >> $reports.timing.txt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports.timing.txt
+report_checks -path_delay max -fields {fanout cap slew} >> $reports.timing.txt
+report_checks -path_delay max -group_path_count 12 > $reports.paths.txt
+report_design_area > $reports.area.txt
+set cells_report $reports.cells.txt
+source $::env(FLOW_DIR)/report_cells.tcl
+report_check_types -max_slew -max_capacitance -max_fanout > $reports.electrical.txt
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

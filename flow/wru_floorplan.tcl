@@ -1,0 +1,103 @@
+set block [ord::get_db_block]
+set tile_master [[ord::get_db] findMaster wru_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set channel $::env(TOP_CHANNEL)
+set keepout_width [expr {$::env(TSV_WIDTH) + 2 * $::env(TSV_HALO)}]
+set keepout_height [expr {$::env(TSV_HEIGHT) + 2 * $::env(TSV_HALO)}]
+
+# tile port bits by interface
+set bits {}
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  if {![regexp {^([a-z]+)_} [$mterm getName] -> prefix]} continue
+  dict incr bits $prefix
+}
+puts "tile port bits: $bits"
+
+# spine height
+# The field lies in the middle tile column, west of its centre, so the two
+# east columns of each row are fed across it from the west end (the row
+# broadcast and configuration once a corridor, results and credits for each
+# tile), and the west column reaches the spill port and the registers at the
+# east end across it. Each corridor carries one row of tiles. Horizontal
+# tracks on M4 and M6 give 36.5 a micron, of which 60% is taken for buses.
+set broadcast [expr {[dict get $bits dist] - 9 + [dict get $bits cfg]}]
+set per_east_tile [expr {[dict get $bits merge] + 9}]
+set per_west_tile [expr {[dict get $bits spill] + [dict get $bits bist]}]
+set crossing [expr {$broadcast + 2 * $per_east_tile + $per_west_tile}]
+set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set corridor [expr {$crossing / (0.6 * $tracks_per_um)}]
+set least_spine [expr {$keepout_height + 2 * $corridor}]
+puts [format "spine: %d wires cross the field in each corridor, corridor %.1f um, least spine %.1f um" \
+  $crossing $corridor $least_spine]
+
+# die
+# The tile rows set the width, with room at both ends for the distributor,
+# merger, spill port and registers, and the 3:2 outline then sets the height.
+# The spine takes what the tiles leave, which must not be less than derived.
+set margin 5.0
+set least_end 40.0
+set width [expr {3 * $tile_width + 2 * $channel + 2 * $least_end}]
+set height [expr {max($width / 1.5, 2 * $tile_height + $least_spine + 2 * $margin)}]
+set height [expr {ceil($height / 2.16) * 2.16}]
+set width [expr {$height * 1.5}]
+set spine [expr {$height - 2 * $tile_height - 2 * $margin}]
+puts [format "die %.3f x %.3f um, spine %.1f um" $width $height $spine]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# tiles
+# South tiles are drawn with their ports north (R0), north tiles are mirrored
+# (MX) so that every tile faces the spine.
+set west [expr {floor(($width - 3 * $tile_width - 2 * $channel) / 2 / 0.432) * 0.432}]
+set south_y [expr {ceil($margin / 2.16) * 2.16}]
+set north_y [expr {floor(($height - $margin - $tile_height) / 2.16) * 2.16}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wru_tile"} continue
+  if {![regexp {u_tile_([ns])([0-2])$} [$inst getName] -> row column]} {
+    error "tile [$inst getName] has no row and column"
+  }
+  set x [expr {$west + $column * ($tile_width + $channel)}]
+  set x [expr {round($x / 0.432) * 0.432}]
+  if {$row eq "s"} {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX -exact
+  }
+}
+
+# TSV keep-out
+# Cells are kept out by a placement blockage and by cutting the rows, so no
+# rail runs there, and M1 to M7 by routing blockages. M8 and M9 stay free for
+# the grid.
+set centre_x [expr {$::env(TSV_CENTRE) * $width}]
+set centre_y [expr {$height / 2}]
+set keepout [list [expr {$centre_x - $keepout_width / 2}] [expr {$centre_y - $keepout_height / 2}] \
+                  [expr {$centre_x + $keepout_width / 2}] [expr {$centre_y + $keepout_height / 2}]]
+create_blockage -region $keepout
+lassign [lmap value $keepout { ord::microns_to_dbu $value }] xl yl xh yh
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $xl $yl $xh $yh
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $yl || [$box yMin] >= $yh || [$box xMax] <= $xl || [$box xMin] >= $xh} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set last [expr {[$box xMax]}]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($xl - $x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$x + int(ceil(double($xh - $x) / $site_width)) * $site_width}]
+  set east_sites [expr {($last - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  }
+}
