@@ -139,3 +139,8 @@ check-floorplan-bad: $(BUILD)/wru_tile/placed.def
 	$(call check_env,wru_tile,$(BUILD)/wru_tile/turned.def) $(call openroad_cmd,scripts/check_floorplan.tcl) > $(BUILD)/wru_tile/check_turned.log 2>&1; \
 	  status=$$?; grep FAIL $(BUILD)/wru_tile/check_turned.log; \
 	  if [ $$status -ne 1 ] || ! grep -q "is turned R180" $(BUILD)/wru_tile/check_turned.log; then echo "turned macro not caught"; exit 1; fi
+
+# continuous integration: function checks, the flow at full size, checks of the placed levels
+ci:
+	scripts/ci.sh
+.PHONY: ci

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Runs every CI step, in two waves that fit the machine's cores, and closes
+# with a count. A step that fails is a miss when signoff/pending lists its
+# name as a key (the project's own keys have no colon); otherwise it fails CI.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+declare -A pids
+
+start() {
+  local name=$1
+  shift
+  ( "$@" ) > "$out/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+listed() {
+  grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+passed=0
+failed=0
+missed=0
+finish() {
+  local name
+  for name in "$@"; do
+    if wait "${pids[$name]}"; then
+      echo "pass  $name"
+      passed=$((passed + 1))
+    elif listed "$name"; then
+      echo "miss  $name (listed in signoff/pending)"
+      tail -5 "$out/$name.log" | sed 's/^/        /'
+      missed=$((missed + 1))
+    else
+      echo "FAIL  $name"
+      tail -20 "$out/$name.log" | sed 's/^/        /'
+      failed=$((failed + 1))
+    fi
+  done
+}
+
+# tools
+start tools make tools-check
+finish tools
+if [ "$failed" -ne 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# function checks beside the layout flow
+start function-wru_tile signoff run signoff/wru_tile.toml --only lock,design,bench -j 3 --out "$out/signoff-wru_tile"
+start function-wru signoff run signoff/wru.toml --only lock,design,bench -j 3 --out "$out/signoff-wru"
+start flow make flow THREADS=8
+start unit-tile tb/unit/run_tile.sh
+finish function-wru_tile function-wru unit-tile flow
+
+# checks of the placed levels
+start early-wru_tile signoff run signoff/wru_tile.toml --early build/flow/wru_tile/placed.def -j 3 --out "$out/early-wru_tile"
+start early-wru signoff run signoff/wru.toml --early build/flow/wru/placed.def -j 3 --out "$out/early-wru"
+start equiv make equiv THREADS=4
+start check-floorplan-wru_tile make check-floorplan-wru_tile
+start check-floorplan-wru make check-floorplan-wru
+start check-floorplan-bad make check-floorplan-bad
+start unit-engine tb/unit/run_engine.sh
+start unit-top tb/unit/run_top.sh
+finish check-floorplan-wru_tile check-floorplan-wru check-floorplan-bad unit-engine unit-top equiv early-wru_tile early-wru
+
+echo "$missed listed misses"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

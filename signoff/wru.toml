@@ -1,0 +1,61 @@
+include = "signoff/wru.limits.toml"
+design = "designs/wru.json"
+
+[files]
+synth = "build/flow/wru/synth.v"
+def = "build/flow/wru/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wru.sdc", "constraints/wru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wru_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wru.sdc", "constraints/wru_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/wru_sim_fault.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/wru_sim_fault.sv", "models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "wru_tile"
+lef = "build/flow/wru_tile/wru_tile.lef"
+lib = { slow = "build/flow/wru_tile/wru_tile_ss.lib", typical = "build/flow/wru_tile/wru_tile_tt.lib", fast = "build/flow/wru_tile/wru_tile_ff.lib" }
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.02, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

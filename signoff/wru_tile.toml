@@ -1,0 +1,48 @@
+include = "signoff/wru_tile.limits.toml"
+design = "designs/wru_tile.json"
+
+[files]
+synth = "build/flow/wru_tile/synth.v"
+def = "build/flow/wru_tile/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wru_tile.sdc", "constraints/wru_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wru_tile_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wru_tile.sdc", "constraints/wru_tile_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/wru_sim_fault.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/wru_sim_fault.sv", "models/fakeram7_256x32.sv"]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.02, 0.4444]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
