@@ -15,3 +15,6 @@ required_tools = signoff gatesyn laypnr poppy eqcheck openroad verilator
 tools-check:
 	@missing=0; for tool in $(required_tools); do command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; missing=1; }; done; exit $$missing
 .PHONY: tools-check
+
+# equivalence of the layout netlists
+include tools/equiv.mk
