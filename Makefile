@@ -140,6 +140,16 @@ check-floorplan-bad: $(BUILD)/wru_tile/placed.def
 	  status=$$?; grep FAIL $(BUILD)/wru_tile/check_turned.log; \
 	  if [ $$status -ne 1 ] || ! grep -q "is turned R180" $(BUILD)/wru_tile/check_turned.log; then echo "turned macro not caught"; exit 1; fi
 
+# Each level's netlist from its last layout stage must be proved equal to
+# its RTL.
+LAST_STAGE = 4_placed
+
+equiv: $(addprefix equiv-,$(LEVELS))
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(LAST_STAGE).odb
+	$(call equiv_cmd,$*,$<)
+.PHONY: equiv $(addprefix equiv-,$(LEVELS))
+
 # continuous integration: function checks, the flow at full size, checks of the placed levels
 ci:
 	scripts/ci.sh

@@ -60,13 +60,14 @@ finish function-wru_tile function-wru unit-tile flow
 # checks of the placed levels
 start early-wru_tile signoff run signoff/wru_tile.toml --early build/flow/wru_tile/placed.def -j 3 --out "$out/early-wru_tile"
 start early-wru signoff run signoff/wru.toml --early build/flow/wru/placed.def -j 3 --out "$out/early-wru"
-start equiv make equiv THREADS=4
+start equiv-wru_tile make equiv-wru_tile THREADS=2
+start equiv-wru make equiv-wru THREADS=2
 start check-floorplan-wru_tile make check-floorplan-wru_tile
 start check-floorplan-wru make check-floorplan-wru
 start check-floorplan-bad make check-floorplan-bad
 start unit-engine tb/unit/run_engine.sh
 start unit-top tb/unit/run_top.sh
-finish check-floorplan-wru_tile check-floorplan-wru check-floorplan-bad unit-engine unit-top equiv early-wru_tile early-wru
+finish check-floorplan-wru_tile check-floorplan-wru check-floorplan-bad unit-engine unit-top equiv-wru_tile early-wru_tile early-wru equiv-wru
 
 echo "$missed listed misses"
 echo "$passed passed, $failed failed"
