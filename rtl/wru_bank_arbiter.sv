@@ -25,6 +25,7 @@ module wru_bank_arbiter
   output logic [RING_READERS-1:0]           ring_return,
   output logic [TAG_W-1:0]                  ring_return_tag,
   output logic [BANKS*RECORD_W-1:0]         ring_return_data,
+  output logic [BANKS*RECORD_W-1:0]         ring_bank_data,
 
   // peer-end writes: ingest first, then read-back
   input  logic [2:0]                        push_count,
@@ -219,6 +220,8 @@ module wru_bank_arbiter
       end
     end
   end
+
+  assign ring_bank_data = test_mode ? ring_bypass : ring_rdata;
 
   always_comb begin
     ring_return_data = '0;

@@ -43,7 +43,9 @@ module wru_emit
   output logic                        res_valid,
   input  logic                        res_ready,
   output logic [RESULT_W-1:0]         res_data,
-  output logic                        busy
+  output logic                        busy,
+
+  input  logic                        scan_en
 );
 
   logic [3:0]               group_index;
@@ -56,6 +58,8 @@ module wru_emit
   logic [PAYLOAD_W-1:0]     default_payload;
   logic [OFFSET_W-1:0]      lag_wait;
   logic                     ntile_loaded;
+  logic                     ntile_pending;
+  logic                     single;
   logic [31:0]              bucket_size;
   logic [NTILE_W-1:0]       long_buckets;
   logic [NTILE_W:0]         bucket;
@@ -95,28 +99,30 @@ module wru_emit
   logic [PAYLOAD_W-1:0]     lead_value;
   logic [PAYLOAD_W-1:0]     lag_value;
   logic                     drop_skip;
-  logic [31:0]              first_bucket;
 
   assign ratio = (function_code == FUNCTION_PERCENT_RANK) | (function_code == FUNCTION_CUME_DIST);
   assign new_peer = own_record[RECORD_W-1 -: RANK_W] == next_rank;
   assign fire = loaded & own_valid & lead_valid & lag_valid & (out_count != 2'd2)
-              & ((function_code != FUNCTION_NTILE) | ntile_loaded)
-              & (~ratio | ~new_peer | quotient_valid);
+              & ((function_code != FUNCTION_NTILE) | ntile_loaded | single)
+              & (~ratio | ~new_peer | quotient_valid | single);
   assign last_row = rows_left == POS_W'(1);
-  assign ntile_pop = loaded & (function_code == FUNCTION_NTILE) & ~ntile_loaded & quotient_valid;
-  assign quotient_pop = ntile_pop | (fire & ratio & new_peer);
+  assign ntile_pop = loaded & (function_code == FUNCTION_NTILE) & ~single & ~ntile_loaded & ~ntile_pending
+                   & quotient_valid;
+  assign quotient_pop = ntile_pop | (fire & ratio & new_peer & ~single);
   assign own_consume = fire;
   assign stream_consume = fire;
   assign drop_skip = ~loaded & group_available & group_dropped & drop_finished;
   assign own_jump = drop_skip;
   assign own_jump_slot = group_base + 11'(group_rows);
-  assign first_bucket = quotient + 32'(quotient_remainder != '0);
 
+  // A group of one row needs no division: bucket 1, PERCENT_RANK 0 and
+  // CUME_DIST 1.0. The ratio unit skips it, so it does not wait out the
+  // divider latency.
   always_comb begin
     case (function_code)
-      FUNCTION_NTILE: value = 32'(bucket);
-      FUNCTION_PERCENT_RANK,
-      FUNCTION_CUME_DIST: value = new_peer ? quotient : held_value;
+      FUNCTION_NTILE: value = single ? 32'd1 : 32'(bucket);
+      FUNCTION_PERCENT_RANK: value = single ? 32'd0 : new_peer ? quotient : held_value;
+      FUNCTION_CUME_DIST: value = single ? 32'h8000_0000 : new_peer ? quotient : held_value;
       default: value = '0;
     endcase
     lead_value = lead_default ? default_payload : lead_payload;
@@ -134,6 +140,7 @@ module wru_emit
       group_index <= '0;
       loaded <= 1'b0;
       ntile_loaded <= 1'b0;
+      ntile_pending <= 1'b0;
       group_done <= 1'b0;
       free_limit <= '0;
       rows_left <= '0;
@@ -151,7 +158,8 @@ module wru_emit
         group_index <= group_index + 4'd1;
         free_limit <= own_jump_slot;
       end
-      if (ntile_pop) begin
+      ntile_pending <= ntile_pop;
+      if (ntile_pending) begin
         ntile_loaded <= 1'b1;
       end
       if (fire) begin
@@ -162,6 +170,7 @@ module wru_emit
         if (last_row) begin
           loaded <= 1'b0;
           ntile_loaded <= 1'b0;
+      ntile_pending <= 1'b0;
           group_done <= 1'b1;
           group_index <= group_index + 4'd1;
           free_limit <= base + 11'(next_rank);
@@ -180,6 +189,7 @@ module wru_emit
   always_ff @(posedge clk) begin
     if (!loaded && group_available && !group_dropped) begin
       spilled <= group_spilled;
+      single <= group_rows == POS_W'(1);
       base <= group_base;
       next_rank <= POS_W'(1);
       function_code <= cfg_function;
@@ -196,11 +206,15 @@ module wru_emit
         head_released <= head_released + POS_W'(1);
       end
     end
+    // the first bucket size is formed a cycle after the pop, off the
+    // quotient queue read path
     if (ntile_pop) begin
       bucket_size <= quotient;
       long_buckets <= quotient_remainder;
       bucket <= (NTILE_W+1)'(1);
-      bucket_left <= first_bucket;
+    end
+    if (ntile_pending) begin
+      bucket_left <= bucket_size + 32'(long_buckets != '0);
     end else if (fire && function_code == FUNCTION_NTILE) begin
       if (bucket_left == 32'd1) begin
         bucket <= bucket + 1'b1;
@@ -212,10 +226,25 @@ module wru_emit
     if (fire && new_peer) begin
       held_value <= quotient;
     end
-    if (fire) begin
-      out_entry[out_write_index] <= {lag_value, lead_value, value,
-                                     own_record[ID_W-1:0]};
+  end
+
+  for (genvar o = 0; o < 2; o++) begin : out_slot
+    logic slot_clk;
+
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((fire & (out_write_index == 1'(o))) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    logic [RESULT_W-1:0] result;
+
+    always_ff @(posedge slot_clk) begin
+      result <= {lag_value, lead_value, value, own_record[ID_W-1:0]};
     end
+
+    assign out_entry[o] = result;
   end
 
   assign head_spilled = loaded & spilled;

@@ -164,7 +164,7 @@ module wru_engine
   logic [DESCRIPTORS-1:0]  desc_ended;
   logic [DESCRIPTORS-1:0]  desc_spilled;
   logic [DESCRIPTORS-1:0]  desc_dropped;
-  logic                    cfg_clk;
+  logic [DESCRIPTORS-1:0]  desc_single;
 
   logic                    spill_active;
   logic                    spill_holding;
@@ -179,9 +179,24 @@ module wru_engine
   assign open_index = tail[2:0] - 3'd1;
   assign end_index = event_start ? tail[2:0] : open_index;
 
+  // Readiness of each descriptor is registered to keep the lookup shallow for
+  // the four readers. A slot that starts a new group is cleared at once,
+  // because its registered flag may still hold the last group's state.
+  logic [DESCRIPTORS-1:0]  desc_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready <= '0;
+    end else begin
+      for (int d = 0; d < DESCRIPTORS; d++) begin
+        desc_ready[d] <= desc_ended[d] & (~desc_spilled[d] | spill_settled | desc_dropped[d])
+                       & ~(event_start & (tail[2:0] == 3'(d)));
+      end
+    end
+  end
+
   function automatic logic available(input logic [3:0] pointer);
-    return (pointer != tail) & desc_ended[pointer[2:0]]
-         & (~desc_spilled[pointer[2:0]] | spill_settled | desc_dropped[pointer[2:0]]);
+    return (pointer != tail) & desc_ready[pointer[2:0]];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -211,29 +226,50 @@ module wru_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_start) begin
-      desc_base[tail[2:0]] <= event_base;
-      desc_peer_first[tail[2:0]] <= event_peer_first;
-    end
-    if (event_end) begin
-      desc_rows[end_index] <= event_rows;
-      desc_peers[end_index] <= event_peers;
-    end
-  end
+  // descriptor fields, written once at the start and once at the end
+  for (genvar d = 0; d < DESCRIPTORS; d++) begin : descriptor
+    logic start_clk;
+    logic end_clk;
 
-  // configuration fields only change at a group start
-  wru_clock_gate u_cfg_gate (
-    .clk         (clk),
-    .enable      (event_start | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (cfg_clk)
-  );
+    wru_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      ((event_start & (tail[2:0] == 3'(d))) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (start_clk)
+    );
 
-  always_ff @(posedge cfg_clk) begin
-    if (event_start) begin
-      desc_cfg[tail[2:0]] <= beat_cfg;
+    wru_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      ((event_end & (end_index == 3'(d))) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (end_clk)
+    );
+
+    logic [10:0]       base;
+    logic [10:0]       peer_first;
+    logic [CFG_W-1:0]  cfg;
+    logic [POS_W-1:0]  rows;
+    logic [POS_W-1:0]  peers;
+    logic              single;
+
+    always_ff @(posedge start_clk) begin
+      base <= event_base;
+      peer_first <= event_peer_first;
+      cfg <= beat_cfg;
     end
+
+    always_ff @(posedge end_clk) begin
+      rows <= event_rows;
+      peers <= event_peers;
+      single <= event_rows == POS_W'(1);
+    end
+
+    assign desc_base[d] = base;
+    assign desc_peer_first[d] = peer_first;
+    assign desc_cfg[d] = cfg;
+    assign desc_rows[d] = rows;
+    assign desc_peers[d] = peers;
+    assign desc_single[d] = single;
   end
 
   // bank arbiter
@@ -249,6 +285,7 @@ module wru_engine
   logic [3:0]                 ring_return;
   logic [TAG_W-1:0]           ring_return_tag;
   logic [BANKS*RECORD_W-1:0]  ring_return_data;
+  logic [BANKS*RECORD_W-1:0]  ring_bank_data;
   logic [1:0]                 peer_request;
   logic [2*11-1:0]            peer_request_index;
   logic [2*TAG_W-1:0]         peer_request_tag;
@@ -284,6 +321,7 @@ module wru_engine
     .ring_return        (ring_return),
     .ring_return_tag    (ring_return_tag),
     .ring_return_data   (ring_return_data),
+    .ring_bank_data     (ring_bank_data),
     .push_count         (push_count),
     .push_index         (push_index),
     .push_value         (push_value),
@@ -342,7 +380,7 @@ module wru_engine
     .read_grant       (ring_grant[READ_OWN]),
     .read_return      (ring_return[READ_OWN]),
     .read_return_tag  (ring_return_tag),
-    .read_return_data (ring_return_data),
+    .read_bank_data   (ring_bank_data),
     .own_consume      (own_consume),
     .own_jump         (own_jump),
     .own_jump_slot    (own_jump_slot),
@@ -350,7 +388,8 @@ module wru_engine
     .own_record       (own_record),
     .free_limit       (free_limit),
     .free_slot        (free_slot),
-    .credit           (credit)
+    .credit           (credit),
+    .scan_en          (scan_en)
   );
 
   // lead and lag rows
@@ -389,7 +428,8 @@ module wru_engine
     .consume          (stream_consume),
     .row_valid        (lead_valid),
     .row_default      (lead_default),
-    .row_payload      (lead_payload)
+    .row_payload      (lead_payload),
+    .scan_en          (scan_en)
   );
 
   wru_offset_reader #(
@@ -417,7 +457,8 @@ module wru_engine
     .consume          (stream_consume),
     .row_valid        (lag_valid),
     .row_default      (lag_default),
-    .row_payload      (lag_payload)
+    .row_payload      (lag_payload),
+    .scan_en          (scan_en)
   );
 
   // ratio
@@ -440,6 +481,7 @@ module wru_engine
     .group_dropped      (desc_dropped[ratio_pointer[2:0]]),
     .group_spilled      (desc_spilled[ratio_pointer[2:0]]),
     .group_rows         (desc_rows[ratio_pointer[2:0]]),
+    .group_single       (desc_single[ratio_pointer[2:0]]),
     .group_function     (desc_cfg[ratio_pointer[2:0]][FUNCTION_W-1:0]),
     .group_ntile        (desc_cfg[ratio_pointer[2:0]][FUNCTION_W +: NTILE_W]),
     .group_peer_first   (desc_peer_first[ratio_pointer[2:0]]),
@@ -497,7 +539,8 @@ module wru_engine
     .res_valid          (res_valid),
     .res_ready          (res_ready),
     .res_data           (res_data),
-    .busy               (emit_busy)
+    .busy               (emit_busy),
+    .scan_en            (scan_en)
   );
 
   // spill
@@ -563,7 +606,8 @@ module wru_engine
     .spill_down_valid  (spill_down_valid),
     .spill_down_kind   (spill_down_kind),
     .spill_down_data   (spill_down_data),
-    .spill_down_last   (spill_down_last)
+    .spill_down_last   (spill_down_last),
+    .scan_en           (scan_en)
   );
 
   // nothing held: no row in the pipeline or the ring, no group, no spill

@@ -74,7 +74,9 @@ module wru_engine_spill
   input  logic                        spill_down_valid,
   input  logic                        spill_down_kind,
   input  logic [SPILL_DATA_W-1:0]     spill_down_data,
-  input  logic                        spill_down_last
+  input  logic                        spill_down_last,
+
+  input  logic                        scan_en
 );
 
   typedef enum logic [2:0] {
@@ -98,9 +100,15 @@ module wru_engine_spill
   logic [SPILL_ADDR_W-1:0]  peer_address;
   logic [15:0]              writes_open;
 
-  // region of this engine, half in use
+  // Region of this engine, half in use. The halves are registered: the spill
+  // set only changes while no engine holds a spilled group, and a spill start
+  // reaches this unit two cycles after the marker that follows such a change.
   logic [SPILL_SHIFT_W-1:0] shift;
   logic [SPILL_ADDR_W-1:0]  region;
+  logic [SPILL_ADDR_W-1:0]  lower_half;
+  logic [SPILL_ADDR_W-1:0]  upper_half;
+  logic [SPILL_ADDR_W-1:0]  peer_offset;
+  logic [POS_W-1:0]         half_rows;
   logic [SPILL_ADDR_W-1:0]  half_base;
 
   always_comb begin
@@ -112,8 +120,16 @@ module wru_engine_spill
       shift = SPILL_SHIFT_W'(SPILL_SHIFT_MAX);
     end
     region = spill_base + (SPILL_ADDR_W'(engine_id) << shift);
-    half_base = region + (SPILL_ADDR_W'(half) << (shift - 1'b1));
   end
+
+  always_ff @(posedge clk) begin
+    lower_half <= region;
+    upper_half <= region + (SPILL_ADDR_W'(1) << (shift - 1'b1));
+    peer_offset <= SPILL_ADDR_W'(1) << (shift - SPILL_SHIFT_W'(2));
+    half_rows <= POS_W'(1) << (shift - SPILL_SHIFT_W'(6));
+  end
+
+  assign half_base = half ? upper_half : lower_half;
 
   // rows out of the ring
   logic [POS_W-1:0]         burst_rows;
@@ -125,6 +141,8 @@ module wru_engine_spill
   logic [POS_W-1:0]         fetch_left;
   logic [2:0]               fetch_chunk;
   logic [3:0]               fetch_mask;
+  logic [3:0]               fetch_mask_held;
+  logic [1:0]               fetch_first_held;
 
   assign fetch_left = burst_rows - fetched;
   assign fetch_chunk = (fetch_left < POS_W'(4)) ? fetch_left[2:0] : 3'd4;
@@ -135,7 +153,18 @@ module wru_engine_spill
     end
   end
 
-  assign ring_request = (phase == DRAIN) & (fetched == sent) & ~fetch_wait & (fetch_chunk != 3'd0);
+  // registered; fetch_wait covers the cycles in which it trails a grant
+  logic drain_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_ready <= 1'b0;
+    end else begin
+      drain_ready <= (fetched == sent) & (fetch_chunk != 3'd0) & ~ring_grant & ~(event_spill & (phase == IDLE));
+    end
+  end
+
+  assign ring_request = (phase == DRAIN) & drain_ready & ~fetch_wait;
   assign ring_slot = base + 11'(fetched);
   assign ring_tag = TAG_W'({fetch_mask, 3'd0});
 
@@ -177,6 +206,7 @@ module wru_engine_spill
   logic [POS_W-1:0]         resolved;
   logic [POS_W-1:0]         safe;
   logic [POS_W-1:0]         released;
+  logic [10:0]              released_slots;
   logic [4:0]               burst_left;
   logic                     burst_peer;
 
@@ -196,7 +226,16 @@ module wru_engine_spill
   assign active = phase != IDLE;
   assign holding = (phase == DRAIN) | (phase == HOLD);
   assign spill_slot = base;
-  assign free_slot = base + 11'(released);
+  // registered; a new spill starts from its base
+  always_ff @(posedge clk) begin
+    if (event_spill && phase == IDLE) begin
+      released_slots <= '0;
+    end else begin
+      released_slots <= released[10:0];
+    end
+  end
+
+  assign free_slot = base + released_slots;
 
   // write bursts
   logic [POS_W-1:0]         beat_index;
@@ -215,12 +254,21 @@ module wru_engine_spill
   assign rows_in = ended ? rows_total + POS_W'(rows_total[0]) : {group_rows[POS_W-1:1], 1'b0};
   assign beats_ready = (rows_in - burst_rows) >> 1;
   assign row_burst = (beats_ready < POS_W'(to_boundary)) ? beats_ready[4:0] : to_boundary;
-  assign row_burst_ready = (phase == DRAIN) & ~dropped & (row_burst != 5'd0)
-                         & (ended | (row_burst == to_boundary));
-  assign peer_beat_ready = (phase == DRAIN) & ~dropped & (peers_back != peers_sent)
+  // The burst and read decisions below are registered, so they trail the
+  // counters by a cycle. No request is made in the cycle after a counter
+  // moves (settle), which keeps a stale decision from being used twice.
+  logic                     settle;
+  logic                     sent_is_last;
+  logic [4:0]               row_burst_q;
+  logic                     row_burst_ready_q;
+  logic                     peer_beat_ready_q;
+
+  assign row_burst_ready = (row_burst != 5'd0) & (ended | (row_burst == to_boundary));
+  assign peer_beat_ready = (peers_back != peers_sent)
                          & ((peers_back - peers_sent >= POS_W'(8)) | (ended & peers_back == peers_total));
-  assign write_address = (burst_left == 5'd0) & (peer_beat_ready | row_burst_ready);
-  assign data_ready = burst_peer | (row_valid[sent[1:0]] & (row_valid[sent[1:0] + 2'd1] | (sent + POS_W'(1) == rows_total)));
+  assign write_address = (phase == DRAIN) & ~dropped & ~settle & (burst_left == 5'd0)
+                       & (peer_beat_ready_q | row_burst_ready_q);
+  assign data_ready = burst_peer | (row_valid[sent[1:0]] & (row_valid[sent[1:0] + 2'd1] | sent_is_last));
   assign write_data = (burst_left != 5'd0) & data_ready;
 
   // read-back requests
@@ -245,10 +293,13 @@ module wru_engine_spill
   assign read_beats_left = (rows_total + POS_W'(1) - reads_rows) >> 1;
   assign read_burst = (read_beats_left < POS_W'(read_boundary)) ? read_beats_left[4:0] : read_boundary;
   assign read_room = (head_released + POS_W'(RING_SLOTS) - reads_rows) >> 1;
-  assign read_rows_ready = (phase == REFILL) & (reads_open != 3'd4) & (read_burst != 5'd0)
-                         & (read_room >= POS_W'(read_burst));
-  assign read_peers_ready = (phase == REFILL) & (reads_open != 3'd4) & ratio & ~peer_beat_open
-                          & (reads_peers < peers_total)
+  logic                     read_rows_ready_q;
+  logic                     read_peers_ready_q;
+  logic                     read_peer_first_q;
+  logic [4:0]               read_burst_q;
+
+  assign read_rows_ready = (reads_open != 3'd4) & (read_burst != 5'd0) & (read_room >= POS_W'(read_burst));
+  assign read_peers_ready = (reads_open != 3'd4) & ratio & ~peer_beat_open & (reads_peers < peers_total)
                           & (reads_peers + POS_W'(8) <= peers_taken + POS_W'(RING_SLOTS));
   assign read_peer_first = read_peers_ready & (~read_rows_ready | (reads_peers < peers_taken + POS_W'(64)));
 
@@ -261,13 +312,13 @@ module wru_engine_spill
     spill_up_last = 1'b0;
     spill_up_data = {row_entry[sent[1:0] + 2'd1], row_entry[sent[1:0]]};
     if (phase == REFILL) begin
-      spill_up_valid = read_rows_ready | read_peers_ready;
+      spill_up_valid = ~settle & (read_rows_ready_q | read_peers_ready_q);
       spill_up_kind = SPILL_UP_READ_ADDR;
-      if (read_peer_first) begin
+      if (read_peer_first_q) begin
         spill_up_addr = read_peer_address;
       end else begin
         spill_up_addr = read_row_address;
-        spill_up_len = SPILL_LEN_W'(read_burst - 5'd1);
+        spill_up_len = SPILL_LEN_W'(read_burst_q - 5'd1);
       end
     end else if (burst_left != 5'd0) begin
       spill_up_valid = data_ready;
@@ -280,15 +331,15 @@ module wru_engine_spill
       end
     end else begin
       spill_up_valid = write_address;
-      if (peer_beat_ready) begin
+      if (peer_beat_ready_q) begin
         spill_up_addr = peer_address;
       end else begin
-        spill_up_len = SPILL_LEN_W'(row_burst - 5'd1);
+        spill_up_len = SPILL_LEN_W'(row_burst_q - 5'd1);
       end
     end
   end
 
-  // returning data, registered before it is written
+  // returning data, straight from the tile port registers
   logic                     down_valid;
   logic                     down_kind;
   logic                     down_last;
@@ -300,19 +351,10 @@ module wru_engine_spill
   logic [POS_W-1:0]         rows_left_back;
   logic [POS_W-1:0]         peers_left_back;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      down_valid <= 1'b0;
-    end else begin
-      down_valid <= spill_down_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    down_kind <= spill_down_kind;
-    down_last <= spill_down_last;
-    down_data <= spill_down_data;
-  end
+  assign down_valid = spill_down_valid;
+  assign down_kind = spill_down_kind;
+  assign down_last = spill_down_last;
+  assign down_data = spill_down_data;
 
   assign read_is_peer = read_kind[0];
   assign take_data = down_valid & (down_kind == SPILL_DOWN_READ_DATA);
@@ -427,12 +469,12 @@ module wru_engine_spill
       writes_open <= writes_open + 16'(write_address && spill_up_ready)
                    - 16'(down_valid && down_kind == SPILL_DOWN_WRITE_RESP);
       if (write_address && spill_up_ready) begin
-        burst_peer <= peer_beat_ready;
-        if (peer_beat_ready) begin
+        burst_peer <= peer_beat_ready_q;
+        if (peer_beat_ready_q) begin
           burst_left <= 5'd1;
         end else begin
-          burst_left <= row_burst;
-          burst_rows <= burst_rows + POS_W'({row_burst, 1'b0});
+          burst_left <= row_burst_q;
+          burst_rows <= burst_rows + POS_W'({row_burst_q, 1'b0});
         end
       end
       if (write_data && spill_up_ready) begin
@@ -461,11 +503,11 @@ module wru_engine_spill
 
       // read-back
       if (phase == REFILL && spill_up_valid && spill_up_ready) begin
-        if (read_peer_first) begin
+        if (read_peer_first_q) begin
           reads_peers <= reads_peers + POS_W'(8);
           peer_beat_open <= 1'b1;
         end else begin
-          reads_rows <= reads_rows + POS_W'({read_burst, 1'b0});
+          reads_rows <= reads_rows + POS_W'({read_burst_q, 1'b0});
         end
       end
       if (take_data) begin
@@ -493,6 +535,32 @@ module wru_engine_spill
     end
   end
 
+  // registered request decisions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 1'b0;
+      sent_is_last <= 1'b0;
+      row_burst_ready_q <= 1'b0;
+      peer_beat_ready_q <= 1'b0;
+      read_rows_ready_q <= 1'b0;
+      read_peers_ready_q <= 1'b0;
+      read_peer_first_q <= 1'b0;
+    end else begin
+      settle <= (spill_up_valid & spill_up_ready) | (event_spill & (phase == IDLE));
+      sent_is_last <= ended & (sent + POS_W'(1) == rows_total);
+      row_burst_ready_q <= row_burst_ready;
+      peer_beat_ready_q <= peer_beat_ready;
+      read_rows_ready_q <= read_rows_ready;
+      read_peers_ready_q <= read_peers_ready;
+      read_peer_first_q <= read_peer_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_burst_q <= row_burst;
+    read_burst_q <= read_burst;
+  end
+
   // kinds of the open reads, oldest in bit 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -504,16 +572,29 @@ module wru_engine_spill
         kinds = {1'b0, kinds[3:1]};
       end
       if (phase == REFILL && spill_up_valid && spill_up_ready) begin
-        kinds[2'(reads_open - 3'(take_data && down_last))] = read_peer_first;
+        kinds[2'(reads_open - 3'(take_data && down_last))] = read_peer_first_q;
       end
       read_kind <= kinds;
     end
   end
 
-  // data registers
-  logic [3:0] fetch_mask_held;
-  logic [1:0] fetch_first_held;
+  // drain buffer
+  logic row_clk;
 
+  wru_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (ring_return | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      row_entry[fetch_first_held + 2'(k)] <= ring_return_data[k*RECORD_W +: RECORD_W];
+    end
+  end
+
+  // data registers
   always_ff @(posedge clk) begin
     if (ring_grant) begin
       fetch_mask_held <= fetch_mask;
@@ -523,19 +604,14 @@ module wru_engine_spill
       base <= group_base;
       peer_first <= group_peer_first;
       ratio <= (open_function == FUNCTION_PERCENT_RANK) | (open_function == FUNCTION_CUME_DIST);
-      row_limit <= POS_W'(1) << (shift - SPILL_SHIFT_W'(6));
+      row_limit <= half_rows;
       row_address <= half_base;
-      peer_address <= half_base + (SPILL_ADDR_W'(1) << (shift - SPILL_SHIFT_W'(2)));
+      peer_address <= half_base + peer_offset;
       read_row_address <= half_base;
-      read_peer_address <= half_base + (SPILL_ADDR_W'(1) << (shift - SPILL_SHIFT_W'(2)));
+      read_peer_address <= half_base + peer_offset;
     end
     if (event_end && phase == DRAIN) begin
       peers_total <= event_peers;
-    end
-    if (ring_return) begin
-      for (int k = 0; k < 4; k++) begin
-        row_entry[fetch_first_held + 2'(k)] <= ring_return_data[k*RECORD_W +: RECORD_W];
-      end
     end
     if (peer_return) begin
       for (int k = 0; k < 4; k++) begin
@@ -546,17 +622,17 @@ module wru_engine_spill
       end
     end
     if (write_address && spill_up_ready) begin
-      if (peer_beat_ready) begin
+      if (peer_beat_ready_q) begin
         peer_address <= peer_address + SPILL_ADDR_W'(32);
       end else begin
-        row_address <= row_address + (SPILL_ADDR_W'(row_burst) << 5);
+        row_address <= row_address + (SPILL_ADDR_W'(row_burst_q) << 5);
       end
     end
     if (phase == REFILL && spill_up_valid && spill_up_ready) begin
-      if (read_peer_first) begin
+      if (read_peer_first_q) begin
         read_peer_address <= read_peer_address + SPILL_ADDR_W'(32);
       end else begin
-        read_row_address <= read_row_address + (SPILL_ADDR_W'(read_burst) << 5);
+        read_row_address <= read_row_address + (SPILL_ADDR_W'(read_burst_q) << 5);
       end
     end
     if (take_data && read_is_peer) begin

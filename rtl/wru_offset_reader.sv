@@ -31,10 +31,15 @@ module wru_offset_reader
   input  logic                        consume,
   output logic                        row_valid,
   output logic                        row_default,
-  output logic [PAYLOAD_W-1:0]        row_payload
+  output logic [PAYLOAD_W-1:0]        row_payload,
+
+  input  logic                        scan_en
 );
 
   logic                   loaded;
+  logic                   opening;
+  logic [OFFSET_W-1:0]    offset;
+  logic [10:0]            base;
   logic [3:0]             group_index;
   logic                   spilled;
   logic                   offset_zero;
@@ -90,6 +95,7 @@ module wru_offset_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
+      opening <= 1'b0;
       group_index <= '0;
       fetch_index <= 4'(STAGGER);
       consume_index <= 4'(STAGGER);
@@ -97,12 +103,16 @@ module wru_offset_reader
       entry_default <= '0;
       remaining <= '0;
     end else begin
-      if (!loaded && group_available) begin
+      opening <= 1'b0;
+      if (!loaded && !opening && group_available) begin
         if (group_dropped) begin
           group_index <= group_index + 4'd1;
         end else begin
-          loaded <= 1'b1;
+          opening <= 1'b1;
         end
+      end
+      if (opening) begin
+        loaded <= 1'b1;
       end
       if (step) begin
         fetch_index <= fetch_index + 4'(chunk);
@@ -118,8 +128,8 @@ module wru_offset_reader
           end
         end
       end
-      if (!loaded && group_available && !group_dropped) begin
-        remaining <= group_rows;
+      if (opening) begin
+        remaining <= rows_total;
       end
       if (consume) begin
         consume_index <= consume_index + 4'd1;
@@ -136,20 +146,26 @@ module wru_offset_reader
     end
   end
 
-  // group constants and running positions
+  // group constants and running positions; the descriptor fields are taken
+  // one cycle before the positions are formed from them, to keep the
+  // descriptor lookup apart from the subtractions
   always_ff @(posedge clk) begin
-    if (!loaded && group_available && !group_dropped) begin
+    if (!loaded && !opening && group_available && !group_dropped) begin
       spilled <= group_spilled;
-      offset_zero <= group_offset == '0;
       rows_total <= group_rows;
+      offset <= group_offset;
+      base <= group_base;
+    end
+    if (opening) begin
+      offset_zero <= offset == '0;
       if (LAG) begin
-        default_edge <= (POS_W+1)'(group_offset);
-        reach <= (POS_W+1)'(4) - (POS_W+1)'(group_offset);
-        slot <= group_base - 11'(group_offset);
+        default_edge <= (POS_W+1)'(offset);
+        reach <= (POS_W+1)'(4) - (POS_W+1)'(offset);
+        slot <= base - 11'(offset);
       end else begin
-        default_edge <= $signed({1'b0, group_rows}) - (POS_W+1)'(group_offset);
-        reach <= (POS_W+1)'(group_offset) + (POS_W+1)'(4);
-        slot <= group_base + 11'(group_offset);
+        default_edge <= $signed({1'b0, rows_total}) - (POS_W+1)'(offset);
+        reach <= (POS_W+1)'(offset) + (POS_W+1)'(4);
+        slot <= base + 11'(offset);
       end
     end else if (step) begin
       default_edge <= default_edge - (POS_W+1)'(chunk);
@@ -161,14 +177,26 @@ module wru_offset_reader
   assign return_mask = read_return_tag[6:3];
   assign return_entry = read_return_tag[2:0];
 
-  always_ff @(posedge clk) begin
-    if (read_return) begin
-      for (int k = 0; k < 4; k++) begin
-        if (return_mask[k]) begin
-          entry[return_entry + 3'(k)] <= read_return_data[k*RECORD_W + ID_W +: PAYLOAD_W];
-        end
-      end
+  for (genvar e = 0; e < 8; e++) begin : payload_slot
+    logic [2:0] lane;
+    logic       slot_clk;
+
+    assign lane = 3'(e) - return_entry;
+
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((read_return & ~lane[2] & return_mask[lane[1:0]]) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    logic [PAYLOAD_W-1:0] payload;
+
+    always_ff @(posedge slot_clk) begin
+      payload <= read_return_data[lane[1:0]*RECORD_W + ID_W +: PAYLOAD_W];
     end
+
+    assign entry[e] = payload;
   end
 
   assign row_valid = entry_valid[consume_index[2:0]];

@@ -13,6 +13,7 @@ module wru_ratio
   input  logic                        group_dropped,
   input  logic                        group_spilled,
   input  logic [POS_W-1:0]            group_rows,
+  input  logic                        group_single,
   input  logic [FUNCTION_W-1:0]       group_function,
   input  logic [NTILE_W-1:0]          group_ntile,
   input  logic [10:0]                 group_peer_first,
@@ -36,9 +37,6 @@ module wru_ratio
   input  logic                        quotient_pop,
   output logic                        busy
 );
-
-  localparam int QUOTIENTS = 16;
-  localparam int QUOTIENT_INDEX_W = $clog2(QUOTIENTS);
 
   logic                     loaded;
   logic [3:0]               group_index;
@@ -91,7 +89,6 @@ module wru_ratio
   assign peers_taken = (loaded & spilled) ? fetch_count : '0;
 
   // division issue
-  logic [QUOTIENT_INDEX_W:0] reserved;
   logic                      room;
   logic                      last_issue;
   logic                      peer_needed;
@@ -103,8 +100,6 @@ module wru_ratio
   logic [PEER_W-1:0]         numerator;
   logic                      skip;
 
-  assign room = reserved < (QUOTIENT_INDEX_W+1)'(QUOTIENTS);
-  assign last_issue = issue_left == POS_W'(1);
   assign peer_needed = (function_code != FUNCTION_NTILE) & ~last_issue;
   assign peer_end = peer_needed ? entry[consume_index[2:0]] : rows_total;
   assign issue = loaded & room & (~peer_needed | entry_valid[consume_index[2:0]]);
@@ -122,8 +117,8 @@ module wru_ratio
     end
   end
 
-  // function 3 and dropped groups need no division
-  assign skip = group_dropped | (group_function == 2'd3);
+  // function 3, groups of one row and dropped groups need no division
+  assign skip = group_dropped | (group_function == 2'd3) | group_single;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,6 +129,7 @@ module wru_ratio
       entry_valid <= '0;
       fetch_left <= '0;
       issue_left <= '0;
+      last_issue <= 1'b0;
     end else begin
       if (!loaded && group_available) begin
         if (skip) begin
@@ -142,6 +138,7 @@ module wru_ratio
           loaded <= 1'b1;
           fetch_left <= (group_function == FUNCTION_NTILE) ? '0 : group_peer_count;
           issue_left <= (group_function == FUNCTION_NTILE) ? POS_W'(1) : group_peer_count + POS_W'(1);
+          last_issue <= (group_function == FUNCTION_NTILE) | (group_peer_count == '0);
         end
       end
       if (read_grant) begin
@@ -150,6 +147,7 @@ module wru_ratio
       end
       if (issue) begin
         issue_left <= issue_left - POS_W'(1);
+        last_issue <= issue_left == POS_W'(2);
         if (last_issue) begin
           loaded <= 1'b0;
           group_index <= group_index + 4'd1;
@@ -189,60 +187,50 @@ module wru_ratio
         previous_end <= peer_end;
       end
     end
-    if (read_return) begin
-      for (int k = 0; k < 4; k++) begin
-        if (return_mask[k]) begin
-          entry[return_entry + 3'(k)] <= read_return_data[k*PEER_W +: PEER_W];
-        end
-      end
-    end
   end
 
-  // divider and quotient queue
-  logic                       divided;
-  logic [31:0]                divided_quotient;
-  logic [31:0]                divided_remainder;
-  logic [QUOTIENT_INDEX_W:0]  queue_write;
-  logic [QUOTIENT_INDEX_W:0]  queue_read;
-  logic [31+NTILE_W:0]        queue [QUOTIENTS];
+  // peer-end buffer, one gated clock an entry
+  for (genvar e = 0; e < 8; e++) begin : peer_slot
+    logic [2:0] lane;
+    logic       slot_clk;
+
+    assign lane = 3'(e) - return_entry;
+
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((read_return & ~lane[2] & return_mask[lane[1:0]]) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    logic [PEER_W-1:0] stored;
+
+    always_ff @(posedge slot_clk) begin
+      stored <= read_return_data[lane[1:0]*PEER_W +: PEER_W];
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // divider, read in issue order
+  logic divider_busy;
 
   wru_divider u_divider (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .issue_ready     (room),
     .issue           (issue),
     .issue_remainder (issue_remainder),
     .issue_dividend  (issue_dividend),
     .issue_divisor   (issue_divisor),
-    .done            (divided),
-    .quotient        (divided_quotient),
-    .remainder       (divided_remainder)
+    .done            (quotient_valid),
+    .quotient        (quotient),
+    .remainder       (quotient_remainder),
+    .pop             (quotient_pop),
+    .busy            (divider_busy)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reserved <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
-    end else begin
-      reserved <= reserved + (QUOTIENT_INDEX_W+1)'(issue) - (QUOTIENT_INDEX_W+1)'(quotient_pop);
-      if (divided) begin
-        queue_write <= queue_write + 1'b1;
-      end
-      if (quotient_pop) begin
-        queue_read <= queue_read + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (divided) begin
-      queue[queue_write[QUOTIENT_INDEX_W-1:0]] <= {divided_remainder[NTILE_W-1:0], divided_quotient};
-    end
-  end
-
-  assign quotient_valid = queue_write != queue_read;
-  assign {quotient_remainder, quotient} = queue[queue_read[QUOTIENT_INDEX_W-1:0]];
-  assign busy = loaded | (reserved != '0);
+  assign busy = loaded | divider_busy;
 
 endmodule

@@ -14,7 +14,7 @@ module wru_ring
   input  logic                        read_grant,
   input  logic                        read_return,
   input  logic [TAG_W-1:0]            read_return_tag,
-  input  logic [BANKS*RECORD_W-1:0]   read_return_data,
+  input  logic [BANKS*RECORD_W-1:0]   read_bank_data,
 
   input  logic                        own_consume,
   input  logic                        own_jump,
@@ -25,13 +25,18 @@ module wru_ring
   // slot release
   input  logic [10:0]                 free_limit,
   output logic [10:0]                 free_slot,
-  output logic [CREDIT_W-1:0]         credit
+  output logic [CREDIT_W-1:0]         credit,
+
+  input  logic                        scan_en
 );
 
   logic [10:0]          consume_slot;
   logic [10:0]          fetch_slot;
   logic [7:0]           entry_valid;
   logic [RECORD_W-1:0]  entry [8];
+  logic                 head_valid;
+  logic                 head_take;
+  logic [RECORD_W-1:0]  head_record;
 
   logic [10:0]          ahead;
   logic [10:0]          written;
@@ -63,22 +68,31 @@ module wru_ring
   assign return_mask = read_return_tag[6:3];
   assign return_entry = read_return_tag[2:0];
 
+  // the row offered to emission is held in its own register, away from the
+  // buffer read mux
+  assign head_take = entry_valid[consume_slot[2:0]] & (~head_valid | own_consume);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       consume_slot <= '0;
       fetch_slot <= '0;
       entry_valid <= '0;
+      head_valid <= 1'b0;
     end else if (own_jump) begin
       consume_slot <= own_jump_slot;
       fetch_slot <= own_jump_slot;
       entry_valid <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (read_grant) begin
         fetch_slot <= fetch_slot + 11'(chunk);
       end
-      if (own_consume) begin
+      if (head_take) begin
+        head_valid <= 1'b1;
         consume_slot <= consume_slot + 11'd1;
         entry_valid[consume_slot[2:0]] <= 1'b0;
+      end else if (own_consume) begin
+        head_valid <= 1'b0;
       end
       if (read_return) begin
         for (int k = 0; k < 4; k++) begin
@@ -90,29 +104,68 @@ module wru_ring
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_return) begin
-      for (int k = 0; k < 4; k++) begin
-        if (return_mask[k]) begin
-          entry[return_entry + 3'(k)] <= read_return_data[k*RECORD_W +: RECORD_W];
-        end
-      end
+  // Entry e holds slot e mod 8, which always comes from bank e mod 4, so the
+  // entries take the bank outputs before the arbiter rotates them.
+  logic [7:0] entry_write;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      logic [2:0] lane;
+      lane = 3'(e) - return_entry;
+      entry_write[e] = read_return & ~lane[2] & return_mask[lane[1:0]];
     end
   end
 
-  assign own_valid = entry_valid[consume_slot[2:0]];
-  assign own_record = entry[consume_slot[2:0]];
+  for (genvar e = 0; e < 8; e++) begin : slot
+    logic entry_clk;
 
-  // in-order release, up to four slots a cycle
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[e] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    logic [RECORD_W-1:0] record;
+
+    always_ff @(posedge entry_clk) begin
+      record <= read_bank_data[(e % BANKS)*RECORD_W +: RECORD_W];
+    end
+
+    assign entry[e] = record;
+  end
+
+  logic head_clk;
+
+  wru_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_take | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_record <= entry[consume_slot[2:0]];
+  end
+
+  assign own_valid = head_valid;
+  assign own_record = head_record;
+
+  // in-order release, up to four slots a cycle; the limit is registered
+  // because it comes from deep spill and emission logic, and a slot freed one
+  // cycle late costs nothing
+  logic [10:0] limit;
   logic [10:0] releasable;
 
-  assign releasable = free_limit - free_slot;
+  assign releasable = limit - free_slot;
   assign credit = (releasable > 11'd4) ? 3'd4 : releasable[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      limit <= '0;
       free_slot <= '0;
     end else begin
+      limit <= free_limit;
       free_slot <= free_slot + 11'(credit);
     end
   end
