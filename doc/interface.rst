@@ -289,10 +289,11 @@ An AXI4-Lite slave on ``reg_clk`` with 32-bit data and 12-bit byte addresses.
      - 1, 1, 32, 2
      - out, in, out, out
 
-The slave takes one write and one read at a time. It raises ``csr_awready``
-and ``csr_wready`` together, in a cycle where both valids are high and no write
-response is waiting, so address and data are accepted in the same cycle. A read
-address is accepted when no read response is waiting. Address bits ``[1:0]``
+The slave takes one write and one read at a time. Every ``csr_*`` output is
+driven by a flop, so a ready can be high before its valid. Write address and
+data are accepted in whichever cycles they arrive, and the write is performed
+and answered once both are in. A read address is accepted when no read
+response is waiting. Address bits ``[1:0]``
 are ignored. Byte strobes select the bytes written. An address outside the map
 gives SLVERR; its read data is zero and its write has no effect. When a read and
 a write of one register are accepted in the same cycle, the read returns the
@@ -598,7 +599,7 @@ edge.
    * - ``merge_credit``
      - 1
      - in
-     - One result slot freed in the merger; the tile starts with 8
+     - One result slot freed in the merger; the tile starts with 6
    * - ``spill_up_valid``, ``spill_up_kind``, ``spill_up_engine``, ``spill_up_addr``, ``spill_up_len``, ``spill_up_data``, ``spill_up_last``
      - 1, 2, 4, 40, 4, 256, 1
      - out

@@ -134,7 +134,6 @@ module wru
     logic [RESULT_W-1:0]               merge_data;
     logic [1:0]                        spill_up_kind;
     logic [ENGINE_W-1:0]               spill_up_engine;
-    logic [SPILL_ADDR_W-1:0]           spill_up_addr;
     logic [SPILL_LEN_W-1:0]            spill_up_len;
     logic [SPILL_DATA_W-1:0]           spill_up_data;
     logic                              bist_pass;
@@ -300,7 +299,6 @@ module wru
   logic [TILES-1:0]              spill_up_valid;
   logic [TILES*2-1:0]            spill_up_kind;
   logic [TILES*ENGINE_W-1:0]     spill_up_engine;
-  logic [TILES*SPILL_ADDR_W-1:0] spill_up_addr;
   logic [TILES*SPILL_LEN_W-1:0]  spill_up_len;
   logic [TILES*SPILL_DATA_W-1:0] spill_up_data;
   logic [TILES-1:0]              spill_up_credit;
@@ -313,7 +311,6 @@ module wru
       spill_up_valid[t] = core_tile_control[t].spill_up_valid;
       spill_up_kind[2*t +: 2] = core_tile_data[t].spill_up_kind;
       spill_up_engine[ENGINE_W*t +: ENGINE_W] = core_tile_data[t].spill_up_engine;
-      spill_up_addr[SPILL_ADDR_W*t +: SPILL_ADDR_W] = core_tile_data[t].spill_up_addr;
       spill_up_len[SPILL_LEN_W*t +: SPILL_LEN_W] = core_tile_data[t].spill_up_len;
       spill_up_data[SPILL_DATA_W*t +: SPILL_DATA_W] = core_tile_data[t].spill_up_data;
     end
@@ -329,7 +326,6 @@ module wru
     .up_valid       (spill_up_valid),
     .up_kind        (spill_up_kind),
     .up_engine      (spill_up_engine),
-    .up_addr        (spill_up_addr),
     .up_len         (spill_up_len),
     .up_data        (spill_up_data),
     .up_credit      (spill_up_credit),
@@ -517,6 +513,14 @@ module wru
     );
   end
 
+  // spill addresses share the data field on the spine
+  logic [SPILL_ADDR_W-1:0] tile_up_addr [TILES];
+  logic [SPILL_DATA_W-1:0] tile_up_data [TILES];
+
+  for (genvar t = 0; t < TILES; t++) begin : g_spill_up
+    assign tile_data[t].spill_up_data = (tile_data[t].spill_up_kind == SPILL_UP_WRITE_DATA) ? tile_up_data[t] : SPILL_DATA_W'(tile_up_addr[t]);
+  end
+
   // tiles: n0 n1 n2 are tiles 0 to 2, s0 s1 s2 are tiles 3 to 5
   wru_tile u_tile_n0 (
     .clk              (core_clk),
@@ -545,9 +549,9 @@ module wru
     .spill_up_valid   (tile_control[0].spill_up_valid),
     .spill_up_kind    (tile_data[0].spill_up_kind),
     .spill_up_engine  (tile_data[0].spill_up_engine),
-    .spill_up_addr    (tile_data[0].spill_up_addr),
+    .spill_up_addr    (tile_up_addr[0]),
     .spill_up_len     (tile_data[0].spill_up_len),
-    .spill_up_data    (tile_data[0].spill_up_data),
+    .spill_up_data    (tile_up_data[0]),
     .spill_up_last    (),
     .spill_up_credit  (tile_forward[0].spill_up_credit),
     .spill_down_valid (tile_forward[0].spill_down_valid),
@@ -597,9 +601,9 @@ module wru
     .spill_up_valid   (tile_control[1].spill_up_valid),
     .spill_up_kind    (tile_data[1].spill_up_kind),
     .spill_up_engine  (tile_data[1].spill_up_engine),
-    .spill_up_addr    (tile_data[1].spill_up_addr),
+    .spill_up_addr    (tile_up_addr[1]),
     .spill_up_len     (tile_data[1].spill_up_len),
-    .spill_up_data    (tile_data[1].spill_up_data),
+    .spill_up_data    (tile_up_data[1]),
     .spill_up_last    (),
     .spill_up_credit  (tile_forward[1].spill_up_credit),
     .spill_down_valid (tile_forward[1].spill_down_valid),
@@ -649,9 +653,9 @@ module wru
     .spill_up_valid   (tile_control[2].spill_up_valid),
     .spill_up_kind    (tile_data[2].spill_up_kind),
     .spill_up_engine  (tile_data[2].spill_up_engine),
-    .spill_up_addr    (tile_data[2].spill_up_addr),
+    .spill_up_addr    (tile_up_addr[2]),
     .spill_up_len     (tile_data[2].spill_up_len),
-    .spill_up_data    (tile_data[2].spill_up_data),
+    .spill_up_data    (tile_up_data[2]),
     .spill_up_last    (),
     .spill_up_credit  (tile_forward[2].spill_up_credit),
     .spill_down_valid (tile_forward[2].spill_down_valid),
@@ -701,9 +705,9 @@ module wru
     .spill_up_valid   (tile_control[3].spill_up_valid),
     .spill_up_kind    (tile_data[3].spill_up_kind),
     .spill_up_engine  (tile_data[3].spill_up_engine),
-    .spill_up_addr    (tile_data[3].spill_up_addr),
+    .spill_up_addr    (tile_up_addr[3]),
     .spill_up_len     (tile_data[3].spill_up_len),
-    .spill_up_data    (tile_data[3].spill_up_data),
+    .spill_up_data    (tile_up_data[3]),
     .spill_up_last    (),
     .spill_up_credit  (tile_forward[3].spill_up_credit),
     .spill_down_valid (tile_forward[3].spill_down_valid),
@@ -753,9 +757,9 @@ module wru
     .spill_up_valid   (tile_control[4].spill_up_valid),
     .spill_up_kind    (tile_data[4].spill_up_kind),
     .spill_up_engine  (tile_data[4].spill_up_engine),
-    .spill_up_addr    (tile_data[4].spill_up_addr),
+    .spill_up_addr    (tile_up_addr[4]),
     .spill_up_len     (tile_data[4].spill_up_len),
-    .spill_up_data    (tile_data[4].spill_up_data),
+    .spill_up_data    (tile_up_data[4]),
     .spill_up_last    (),
     .spill_up_credit  (tile_forward[4].spill_up_credit),
     .spill_down_valid (tile_forward[4].spill_down_valid),
@@ -805,9 +809,9 @@ module wru
     .spill_up_valid   (tile_control[5].spill_up_valid),
     .spill_up_kind    (tile_data[5].spill_up_kind),
     .spill_up_engine  (tile_data[5].spill_up_engine),
-    .spill_up_addr    (tile_data[5].spill_up_addr),
+    .spill_up_addr    (tile_up_addr[5]),
     .spill_up_len     (tile_data[5].spill_up_len),
-    .spill_up_data    (tile_data[5].spill_up_data),
+    .spill_up_data    (tile_up_data[5]),
     .spill_up_last    (),
     .spill_up_credit  (tile_forward[5].spill_up_credit),
     .spill_down_valid (tile_forward[5].spill_down_valid),

@@ -66,20 +66,35 @@ module wru_distributor
   logic main_free;
   logic main_valid_next;
   logic skid_valid_next;
+  logic stream_open;
+  logic stream_open_next;
 
   assign main_free = ~main_valid | pop;
   assign main_valid_next = main_free ? (skid_valid | push) : 1'b1;
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
 
+  // a group is open at the input after a beat with rows and no stream end
+  always_comb begin
+    stream_open_next = stream_open;
+    if (push) begin
+      stream_open_next = ~row_end & (stream_open | (|row_mask));
+    end
+  end
+
+  // ready is registered, so it cannot look at the start flags of the beat it
+  // takes. While a spill change is pending it stays low whenever no group is
+  // open at the input, because the next beat must then begin a new group.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       row_ready_q <= 1'b0;
+      stream_open <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      row_ready_q <= ~skid_valid_next & ~hold;
+      row_ready_q <= ~skid_valid_next & ~hold & ~(spill_commit_pending & ~stream_open_next);
+      stream_open <= stream_open_next;
     end
   end
 
@@ -120,6 +135,8 @@ module wru_distributor
   logic [CREDIT_COUNT_W-1:0]    open_rows;
   logic                         open_spilled;
   logic [CREDIT_COUNT_W-1:0]    credit [ENGINES];
+  logic [2:0]                   in_flight [ENGINES];
+  logic [CREDIT_COUNT_W-1:0]    credit_net [ENGINES];
   logic [DESCRIPTOR_COUNT_W-1:0] descriptors [ENGINES];
   engine_set_t                  held;
   engine_t                      candidate [LANES];
@@ -179,6 +196,13 @@ module wru_distributor
     end
   end
 
+  // credit less the rows sent last cycle
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      credit_net[e] = credit[e] - CREDIT_COUNT_W'(in_flight[e]);
+    end
+  end
+
   // credit and spill checks for the open group
   logic [LANES:1] open_credit_at_least;
   logic [LANES:1] open_rows_past;
@@ -191,7 +215,7 @@ module wru_distributor
     open_credit_at_least = '0;
     for (int e = 0; e < ENGINES; e++) begin
       for (int k = 1; k <= LANES; k++) begin
-        open_credit_at_least[k] = open_credit_at_least[k] | (open_onehot[e] & (credit[e] >= CREDIT_COUNT_W'(k)));
+        open_credit_at_least[k] = open_credit_at_least[k] | (open_onehot[e] & (credit_net[e] >= CREDIT_COUNT_W'(k)));
       end
     end
     for (int k = 1; k <= LANES; k++) begin
@@ -284,16 +308,20 @@ module wru_distributor
     end
   end
 
+  // rows are taken off the credit a cycle after they are sent, which keeps
+  // the lane decode away from the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
         credit[e] <= CREDIT_COUNT_W'(RING_SLOTS);
+        in_flight[e] <= '0;
         descriptors[e] <= DESCRIPTOR_COUNT_W'(DESCRIPTORS);
       end
       held <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        credit[e] <= credit[e] - CREDIT_COUNT_W'(rows_sent[e]) + CREDIT_COUNT_W'(credit_return[CREDIT_W*e +: CREDIT_W]);
+        credit[e] <= credit_net[e] + CREDIT_COUNT_W'(credit_return[CREDIT_W*e +: CREDIT_W]);
+        in_flight[e] <= rows_sent[e];
         descriptors[e] <= descriptors[e] - DESCRIPTOR_COUNT_W'(assigned[e]) + DESCRIPTOR_COUNT_W'(group_done[e]);
       end
       held <= held_next;
@@ -353,8 +381,10 @@ module wru_distributor
     for (int k = 0; k < LANES; k++) begin
       listed = listed | candidate_onehot[k];
     end
+    // a new group needs room for a full beat on top of up to a beat in
+    // flight, so this check can use the credit before those rows are taken off
     for (int e = 0; e < ENGINES; e++) begin
-      eligible[e] = (descriptors[e] != '0) & (credit[e] >= CREDIT_COUNT_W'(LANES)) & ~held[e] & ~open_onehot[e] & ~listed[e];
+      eligible[e] = (descriptors[e] != '0) & (credit[e] >= CREDIT_COUNT_W'(2 * LANES)) & ~held[e] & ~open_onehot[e] & ~listed[e];
     end
     for (int e = 0; e < ENGINES; e++) begin
       order[e] = eligible[e] & (engine_t'(e) >= search_from);
@@ -388,14 +418,12 @@ module wru_distributor
   // candidate list: the engines of the next new groups, in order
   logic [2:0] consumed;
   logic [2:0] remaining;
-  logic [2:0] added;
   logic [2:0] total;
 
   always_comb begin
     consumed = issue_full ? start_count : 3'd0;
     remaining = candidate_count - consumed;
     total = ({1'b0, remaining} + {1'b0, found_count} > 4'(LANES)) ? 3'(LANES) : remaining + found_count;
-    added = total - remaining;
   end
 
   always_ff @(posedge clk) begin
@@ -420,9 +448,9 @@ module wru_distributor
           candidate_onehot[k] <= '0;
         end
       end
-      if (added != 3'd0) begin
-        search_from <= (found[2'(added - 3'd1)] == engine_t'(ENGINES - 1)) ? '0 : found[2'(added - 3'd1)] + engine_t'(1);
-      end
+      // the search start turns by one engine a cycle, which spreads the groups
+      // as well as following the last engine found and keeps this path short
+      search_from <= (search_from == engine_t'(ENGINES - 1)) ? '0 : search_from + engine_t'(1);
     end
   end
 

@@ -26,6 +26,10 @@ module wru_merger
 
   typedef logic [TILES-1:0] tile_set_t;
 
+  function automatic logic [SLOT_W-1:0] next_slot(logic [SLOT_W-1:0] index);
+    return (index == SLOT_W'(MERGE_CREDITS - 1)) ? '0 : index + SLOT_W'(1);
+  endfunction
+
   // lane buffers
   logic [RESULT_W-1:0] slot [TILES][MERGE_CREDITS];
   logic [SLOT_W-1:0]   write_pointer [TILES];
@@ -48,20 +52,22 @@ module wru_merger
         read_pointer[t] <= '0;
         occupancy[t] <= '0;
       end
-      merge_credit <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
         if (merge_valid[t]) begin
-          write_pointer[t] <= write_pointer[t] + SLOT_W'(1);
+          write_pointer[t] <= next_slot(write_pointer[t]);
         end
         if (pop[t]) begin
-          read_pointer[t] <= read_pointer[t] + SLOT_W'(1);
+          read_pointer[t] <= next_slot(read_pointer[t]);
         end
         occupancy[t] <= occupancy[t] + (SLOT_W+1)'(merge_valid[t]) - (SLOT_W+1)'(pop[t]);
       end
-      merge_credit <= pop;
     end
   end
+
+  // the credit leaves in the cycle of the pop and is registered by the spine,
+  // which keeps the credit loop at eight cycles
+  assign merge_credit = pop;
 
   // pick up to four tiles in round-robin order, one result each
   logic [$clog2(TILES)-1:0] turn;

@@ -58,8 +58,8 @@ package wru_pkg;
   localparam logic SPILL_DOWN_WRITE_RESP = 1'b1;
   localparam int SPILL_UP_CREDITS = 4;
 
-  // result lane credits between a tile and the merger
-  localparam int MERGE_CREDITS = 8;
+  // result lane credits between a tile and the merger, for a loop of eight cycles
+  localparam int MERGE_CREDITS = 6;
 
   // scan
   localparam int SCAN_CHAINS = 64;

@@ -117,10 +117,15 @@ module wru_registers
   logic                     pin_reset;
   logic                     port_open;
   logic                     write_response_pending;
+  logic                     write_response_pending_next;
+  logic                     command_request_next;
+  logic                     read_response_pending_next;
+  logic                     bvalid_q;
+  logic                     rvalid_q;
+  logic                     arready_q;
   logic [1:0]               write_response;
   logic                     read_response_pending;
   logic                     can_write;
-  logic                     can_read;
   logic                     write_accept;
   logic                     read_accept;
   logic [9:0]               write_word;
@@ -146,18 +151,57 @@ module wru_registers
   logic [BIST_TILE_W-1:0]   bist_tile [TILES];
 
   // the reset pins close the port from the first edge that sees them, ahead of the pipelines
+  logic pin_reset_next;
+  logic port_open_next;
+
+  assign pin_reset_next = ~rst_n_pin | ~reg_rst_n_pin;
+  assign port_open_next = rst_n & ~pin_reset_next;
+
   always_ff @(posedge reg_clk) begin
-    pin_reset <= ~rst_n_pin | ~reg_rst_n_pin;
+    pin_reset <= pin_reset_next;
   end
 
   assign port_open = core_up & ~pin_reset;
 
-  // write channel
+  // write channel: address and data are held until both are in
+  logic        aw_held;
+  logic        w_held;
+  logic [9:0]  aw_word;
+  logic [31:0] w_data;
+  logic [3:0]  w_strb;
+  logic        aw_take;
+  logic        w_take;
+  logic        awready_q;
+  logic        wready_q;
+
+  assign aw_take = csr_awvalid & awready_q;
+  assign w_take = csr_wvalid & wready_q;
+  assign csr_awready = awready_q;
+  assign csr_wready = wready_q;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      aw_held <= 1'b0;
+      w_held <= 1'b0;
+    end else begin
+      aw_held <= (aw_held | aw_take) & ~write_accept;
+      w_held <= (w_held | w_take) & ~write_accept;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (aw_take) begin
+      aw_word <= csr_awaddr[11:2];
+    end
+    if (w_take) begin
+      w_data <= csr_wdata;
+      w_strb <= csr_wstrb;
+    end
+  end
+
   assign can_write = port_open & ~write_response_pending & ~command_request & ~command_ack_seen;
-  assign csr_awready = csr_awvalid & csr_wvalid & can_write;
-  assign csr_wready = csr_awvalid & csr_wvalid & can_write;
-  assign write_accept = csr_awvalid & csr_wvalid & can_write;
-  assign write_word = csr_awaddr[11:2];
+  assign write_accept = aw_held & w_held & can_write;
+  assign write_word = aw_word;
 
   logic write_mapped;
   logic write_command;
@@ -173,16 +217,16 @@ module wru_registers
       ADDR_DROPPED_ROWS, ADDR_ROWS_IN, ADDR_RESULTS_OUT, ADDR_BIST_STATUS: begin
       end
       ADDR_COMMIT: begin
-        write_command_bits.query_commit = csr_wstrb[0] & csr_wdata[0];
-        write_command_bits.spill_commit = csr_wstrb[0] & csr_wdata[1];
+        write_command_bits.query_commit = w_strb[0] & w_data[0];
+        write_command_bits.spill_commit = w_strb[0] & w_data[1];
         write_command = |write_command_bits;
       end
       ADDR_ERROR: begin
-        write_command_bits.error_clear = {2{csr_wstrb[0]}} & csr_wdata[1:0];
+        write_command_bits.error_clear = {2{w_strb[0]}} & w_data[1:0];
         write_command = |write_command_bits;
       end
       ADDR_BIST_CTRL: begin
-        write_command_bits.bist_start = csr_wstrb[0] & csr_wdata[0];
+        write_command_bits.bist_start = w_strb[0] & w_data[0];
         write_command = |write_command_bits;
       end
       default: begin
@@ -208,7 +252,7 @@ module wru_registers
       ADDR_SPILL_SHIFT: write_old = 32'(stage_shift);
       default: write_old = 32'({stage_bist_mode, 1'b0});
     endcase
-    write_new = merge_bytes(write_old, csr_wdata, csr_wstrb);
+    write_new = merge_bytes(write_old, w_data, w_strb);
   end
 
   always_ff @(posedge reg_clk) begin
@@ -251,31 +295,66 @@ module wru_registers
     end else begin
       core_up <= rst_n;
       command_ack_seen <= command_ack;
+      command_request <= command_request_next;
       if (write_accept && write_command) begin
-        command_request <= 1'b1;
         command <= write_command_bits;
-      end else if (command_request && command_ack_seen) begin
-        command_request <= 1'b0;
       end
+      write_response_pending <= write_response_pending_next;
       if (write_accept && !write_command) begin
-        write_response_pending <= 1'b1;
         write_response <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end else if (command_request && command_ack_seen) begin
-        write_response_pending <= 1'b1;
         write_response <= RESP_OKAY;
-      end else if (csr_bvalid && csr_bready) begin
-        write_response_pending <= 1'b0;
       end
     end
   end
 
-  assign csr_bvalid = write_response_pending & port_open;
+  // readies and valids come straight from flops, so they are set from the
+  // next state of the channels
+  always_comb begin
+    command_request_next = command_request;
+    if (write_accept && write_command) begin
+      command_request_next = 1'b1;
+    end else if (command_request && command_ack_seen) begin
+      command_request_next = 1'b0;
+    end
+    write_response_pending_next = write_response_pending;
+    if ((write_accept && !write_command) || (command_request && command_ack_seen)) begin
+      write_response_pending_next = 1'b1;
+    end else if (csr_bvalid && csr_bready) begin
+      write_response_pending_next = 1'b0;
+    end
+    read_response_pending_next = read_response_pending;
+    if (read_accept) begin
+      read_response_pending_next = 1'b1;
+    end else if (csr_rvalid && csr_rready) begin
+      read_response_pending_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else begin
+      awready_q <= port_open_next & ~(aw_held | aw_take) & ~write_accept & ~write_response_pending_next
+                 & ~command_request_next & ~command_ack;
+      wready_q <= port_open_next & ~(w_held | w_take) & ~write_accept & ~write_response_pending_next
+                & ~command_request_next & ~command_ack;
+      bvalid_q <= port_open_next & write_response_pending_next;
+      arready_q <= port_open_next & ~read_response_pending_next;
+      rvalid_q <= port_open_next & read_response_pending_next;
+    end
+  end
+
+  assign csr_bvalid = bvalid_q;
   assign csr_bresp = write_response;
 
   // read channel
-  assign can_read = port_open & ~read_response_pending;
-  assign csr_arready = can_read;
-  assign read_accept = csr_arvalid & can_read;
+  assign csr_arready = arready_q;
+  assign read_accept = csr_arvalid & arready_q;
   assign read_word = csr_araddr[11:2];
 
   logic [31:0] read_value;
@@ -325,10 +404,8 @@ module wru_registers
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       read_response_pending <= 1'b0;
-    end else if (read_accept) begin
-      read_response_pending <= 1'b1;
-    end else if (csr_rvalid && csr_rready) begin
-      read_response_pending <= 1'b0;
+    end else begin
+      read_response_pending <= read_response_pending_next;
     end
   end
 
@@ -342,7 +419,7 @@ module wru_registers
     end
   end
 
-  assign csr_rvalid = read_response_pending & port_open;
+  assign csr_rvalid = rvalid_q;
 
   // core domain: commands
   logic command_act;

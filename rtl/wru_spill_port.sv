@@ -12,7 +12,6 @@ module wru_spill_port
   input  logic [TILES-1:0]                  up_valid,
   input  logic [TILES*2-1:0]                up_kind,
   input  logic [TILES*ENGINE_W-1:0]         up_engine,
-  input  logic [TILES*SPILL_ADDR_W-1:0]     up_addr,
   input  logic [TILES*SPILL_LEN_W-1:0]      up_len,
   input  logic [TILES*SPILL_DATA_W-1:0]     up_data,
   output logic [TILES-1:0]                  up_credit,
@@ -89,11 +88,7 @@ module wru_spill_port
         slot_kind[t][write_pointer[t]] <= up_kind[2*t +: 2];
         slot_engine[t][write_pointer[t]] <= up_engine[ENGINE_W*t +: ENGINE_W];
         slot_len[t][write_pointer[t]] <= up_len[SPILL_LEN_W*t +: SPILL_LEN_W];
-        if (up_kind[2*t +: 2] == SPILL_UP_WRITE_DATA) begin
-          slot_payload[t][write_pointer[t]] <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
-        end else begin
-          slot_payload[t][write_pointer[t]] <= SPILL_DATA_W'(up_addr[SPILL_ADDR_W*t +: SPILL_ADDR_W]);
-        end
+        slot_payload[t][write_pointer[t]] <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
       end
     end
   end
@@ -105,7 +100,6 @@ module wru_spill_port
         read_pointer[t] <= '0;
         occupancy[t] <= '0;
       end
-      up_credit <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
         if (up_valid[t]) begin
@@ -116,9 +110,11 @@ module wru_spill_port
         end
         occupancy[t] <= occupancy[t] + (SLOT_W+1)'(up_valid[t]) - (SLOT_W+1)'(pop[t]);
       end
-      up_credit <= pop;
     end
   end
+
+  // the credit leaves in the cycle of the pop and is registered by the spine
+  assign up_credit = buffers_clear ? '0 : pop;
 
   // buffer heads
   tile_set_t               head_write_addr;
@@ -147,7 +143,11 @@ module wru_spill_port
   logic                     r_taken;
   logic                     b_delivered;
 
-  // address arbitration
+  // address arbitration. The valids have internal copies (the busy flags), so
+  // the port flops drive the pins alone.
+  logic        aw_busy;
+  logic        ar_busy;
+  logic        w_busy;
   logic        address_allowed;
   logic        aw_free;
   logic        ar_free;
@@ -162,8 +162,8 @@ module wru_spill_port
   logic        order_full;
 
   assign address_allowed = drain_rst_n & ~drain_mode;
-  assign aw_free = ~awvalid | awready;
-  assign ar_free = ~arvalid | arready;
+  assign aw_free = ~aw_busy | awready;
+  assign ar_free = ~ar_busy | arready;
 
   always_comb begin
     aw_pick = '0;
@@ -194,20 +194,26 @@ module wru_spill_port
     if (!aresetn) begin
       awvalid <= 1'b0;
       arvalid <= 1'b0;
+      aw_busy <= 1'b0;
+      ar_busy <= 1'b0;
       aw_turn <= '0;
       ar_turn <= '0;
     end else begin
       if (aw_issue) begin
         awvalid <= 1'b1;
+        aw_busy <= 1'b1;
         aw_turn <= (aw_tile == tile_index_t'(TILES - 1)) ? '0 : aw_tile + tile_index_t'(1);
       end else if (awready) begin
         awvalid <= 1'b0;
+        aw_busy <= 1'b0;
       end
       if (ar_issue) begin
         arvalid <= 1'b1;
+        ar_busy <= 1'b1;
         ar_turn <= (ar_tile == tile_index_t'(TILES - 1)) ? '0 : ar_tile + tile_index_t'(1);
       end else if (arready) begin
         arvalid <= 1'b0;
+        ar_busy <= 1'b0;
       end
     end
   end
@@ -247,7 +253,7 @@ module wru_spill_port
   tile_index_t            w_tile;
 
   assign order_full = order_count == WRITE_COUNT_W'(WRITES_MAX);
-  assign w_free = ~wvalid | wready;
+  assign w_free = ~w_busy | wready;
   assign w_tile = order_tile[order_read];
   assign w_last = beat_count == order_len[order_read];
 
@@ -268,6 +274,7 @@ module wru_spill_port
       order_count <= '0;
       beat_count <= '0;
       wvalid <= 1'b0;
+      w_busy <= 1'b0;
     end else begin
       if (aw_issue) begin
         order_write <= order_write + WRITE_ORDER_W'(1);
@@ -281,8 +288,10 @@ module wru_spill_port
       order_count <= order_count + WRITE_COUNT_W'(aw_issue) - WRITE_COUNT_W'(w_issue & w_last);
       if (w_issue) begin
         wvalid <= 1'b1;
+        w_busy <= 1'b1;
       end else if (wready) begin
         wvalid <= 1'b0;
+        w_busy <= 1'b0;
       end
     end
   end
@@ -317,8 +326,11 @@ module wru_spill_port
   logic [WRITE_ORDER_W-1:0] b_write;
   logic [WRITE_ORDER_W-1:0] b_read;
 
-  assign b_taken = bvalid & bready;
-  assign r_taken = rvalid & rready;
+  // internal copy of the ready flops, as for the valids
+  logic responses_ready;
+
+  assign b_taken = bvalid & responses_ready;
+  assign r_taken = rvalid & responses_ready;
   assign b_delivered = b_queue_valid[b_read] & ~r_taken;
 
   always_ff @(posedge clk) begin
@@ -332,13 +344,15 @@ module wru_spill_port
     if (!aresetn) begin
       bready <= 1'b0;
       rready <= 1'b0;
+      responses_ready <= 1'b0;
       writes_outstanding <= '0;
       reads_outstanding <= '0;
     end else begin
       bready <= 1'b1;
       rready <= 1'b1;
-      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(awvalid & awready) - WRITE_COUNT_W'(b_taken);
-      reads_outstanding <= reads_outstanding + READ_COUNT_W'(arvalid & arready) - READ_COUNT_W'(r_taken & rlast);
+      responses_ready <= 1'b1;
+      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(aw_busy & awready) - WRITE_COUNT_W'(b_taken);
+      reads_outstanding <= reads_outstanding + READ_COUNT_W'(ar_busy & arready) - READ_COUNT_W'(r_taken & rlast);
     end
   end
 
@@ -401,7 +415,7 @@ module wru_spill_port
     end
   end
 
-  assign channels_empty = ~awvalid & ~arvalid & ~wvalid & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
+  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
 
   always_ff @(posedge clk) begin
     if (!aresetn) begin

@@ -2,7 +2,8 @@ module wru_distributor_tb;
   import wru_pkg::*;
 
   localparam int RETURN_DELAY = 4;
-  localparam int EMIT_LATENCY = 12;
+  // cycles from a group's end to its emission, +emit_latency=N to change
+  int emit_latency = 12;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -92,8 +93,13 @@ module wru_distributor_tb;
   int  next_row [ENGINES];
   int  groups_held [ENGINES];
   bit  spilling [ENGINES];
-  int  ended_rows [ENGINES][$];
-  int  ended_time [ENGINES][$];
+  // ended groups per engine, oldest first (fixed arrays, as queues of queues
+  // lose entries in the simulator)
+  localparam int ENDED_MAX = 2 * DESCRIPTORS;
+  int  ended_rows [ENGINES][ENDED_MAX];
+  int  ended_time [ENGINES][ENDED_MAX];
+  int  ended_first [ENGINES];
+  int  ended_count [ENGINES];
   int  emitted [ENGINES];
   int  credit_pipe [RETURN_DELAY][ENGINES];
   bit  done_pipe [RETURN_DELAY][ENGINES];
@@ -113,8 +119,13 @@ module wru_distributor_tb;
     if (next_row[e] != first_row_of_group[g] + group_size[g]) begin
       fail($sformatf("engine %0d group %0d ended after row %0d, expected %0d", e, g, next_row[e] - 1, first_row_of_group[g] + group_size[g] - 1));
     end
-    ended_rows[e].push_back(group_size[g]);
-    ended_time[e].push_back(cycle);
+    if (ended_count[e] == ENDED_MAX) begin
+      fail($sformatf("engine %0d holds more than %0d ended groups", e, ENDED_MAX));
+      return;
+    end
+    ended_rows[e][(ended_first[e] + ended_count[e]) % ENDED_MAX] = group_size[g];
+    ended_time[e][(ended_first[e] + ended_count[e]) % ENDED_MAX] = cycle;
+    ended_count[e]++;
     open_group[e] = -1;
     groups_closed++;
   endtask
@@ -185,6 +196,8 @@ module wru_distributor_tb;
         groups_held[e] = 0;
         spilling[e] = 1'b0;
         emitted[e] = 0;
+        ended_first[e] = 0;
+        ended_count[e] = 0;
         for (int d = 0; d < RETURN_DELAY; d++) begin
           credit_pipe[d][e] = 0;
           done_pipe[d][e] = 1'b0;
@@ -202,17 +215,17 @@ module wru_distributor_tb;
           // a spilling engine frees slots as rows leave for memory
           credit_pipe[0][e] = ring_used[e] > 2 ? 2 : ring_used[e];
           ring_used[e] -= credit_pipe[0][e];
-        end else if (ended_rows[e].size() != 0 && cycle >= ended_time[e][0] + EMIT_LATENCY) begin
+        end else if (ended_count[e] != 0 && cycle >= ended_time[e][ended_first[e]] + emit_latency) begin
           int rows_left;
-          rows_left = ended_rows[e][0] - emitted[e];
+          rows_left = ended_rows[e][ended_first[e]] - emitted[e];
           if (rows_left > 0 && ring_used[e] > 0) begin
             credit_pipe[0][e] = 1;
             ring_used[e]--;
           end
           if (rows_left > 0) emitted[e]++;
-          if (emitted[e] == ended_rows[e][0]) begin
-            void'(ended_rows[e].pop_front());
-            void'(ended_time[e].pop_front());
+          if (emitted[e] == ended_rows[e][ended_first[e]]) begin
+            ended_first[e] = (ended_first[e] + 1) % ENDED_MAX;
+            ended_count[e]--;
             emitted[e] = 0;
             done_pipe[0][e] = 1'b1;
             groups_held[e]--;
@@ -229,6 +242,50 @@ module wru_distributor_tb;
       credit_return[CREDIT_W*e +: CREDIT_W] <= CREDIT_W'(credit_pipe[RETURN_DELAY-1][e]);
       group_done[e] <= done_pipe[RETURN_DELAY-1][e];
     end
+  end
+
+  // stall causes while a beat waits: a group start with too few candidates
+  // (split by what keeps the other engines out), or the open group short of credit
+  int stall_descriptors = 0;
+  int stall_credits = 0;
+  int stall_assignment = 0;
+  int stall_open_credit = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.main_valid && !dut.pop && !hold) begin
+      if (!dut.open_credit_ok || dut.spill_needed) begin
+        stall_open_credit++;
+      end else begin
+        int no_descriptor;
+        int no_credit;
+        no_descriptor = 0;
+        no_credit = 0;
+        for (int e = 0; e < ENGINES; e++) begin
+          if (!dut.open_onehot[e] && !dut.listed[e] && !dut.held[e]) begin
+            if (dut.descriptors[e] == 0) no_descriptor++;
+            else if (dut.credit[e] < 2 * LANES) no_credit++;
+          end
+        end
+        if (no_descriptor != 0) stall_descriptors++;
+        else if (no_credit != 0) stall_credits++;
+        else stall_assignment++;
+      end
+    end
+  end
+
+  task automatic report_stalls(string name);
+    $display("FIGURE %s_stalls descriptors %0d credits %0d assignment %0d open_credit %0d", name,
+             stall_descriptors, stall_credits, stall_assignment, stall_open_credit);
+    stall_descriptors = 0;
+    stall_credits = 0;
+    stall_assignment = 0;
+    stall_open_credit = 0;
+  endtask
+
+  int beats_accepted = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && row_valid && row_ready) beats_accepted++;
   end
 
   // beat generator
@@ -293,6 +350,7 @@ module wru_distributor_tb;
   int start_rows;
 
   initial begin
+    void'($value$plusargs("emit_latency=%d", emit_latency));
     row_valid = 1'b0;
     row_mask = '0;
     row_start = '0;
@@ -309,8 +367,10 @@ module wru_distributor_tb;
     add_groups(2000, 1, 1);
     start_cycle = cycle;
     start_rows = rows_out;
+    report_stalls("reset");
     send_stream(100);
     $display("FIGURE one_row_groups_rows_per_kcycle %0d", (rows_out - start_rows) * 1000 / (cycle - start_cycle));
+    report_stalls("one_row_groups");
     wait_drained();
 
     add_groups(500, 8, 8);
@@ -318,6 +378,7 @@ module wru_distributor_tb;
     start_rows = rows_out;
     send_stream(100);
     $display("FIGURE eight_row_groups_rows_per_kcycle %0d", (rows_out - start_rows) * 1000 / (cycle - start_cycle));
+    report_stalls("eight_row_groups");
     wait_drained();
 
     // mixed sizes and partial beats
@@ -359,6 +420,24 @@ module wru_distributor_tb;
         repeat (20) @(negedge clk);
         spill_commit_pending = 1'b1;
         repeat (200) @(negedge clk);
+        spill_commit_pending = 1'b0;
+      end
+    join
+    wait_drained();
+
+    // a spill commit after a stream end holds the next stream at the input
+    add_groups(10, 1, 8);
+    send_stream(100);
+    spill_commit_pending = 1'b1;
+    repeat (2) @(negedge clk);
+    add_groups(10, 1, 8);
+    fork
+      send_stream(100);
+      begin
+        int beats_before;
+        beats_before = beats_accepted;
+        repeat (100) @(negedge clk);
+        if (beats_accepted != beats_before) fail($sformatf("%0d beats taken while a spill change was pending", beats_accepted - beats_before));
         spill_commit_pending = 1'b0;
       end
     join
