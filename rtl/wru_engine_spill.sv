@@ -238,7 +238,6 @@ module wru_engine_spill
   assign free_slot = base + released_slots;
 
   // write bursts
-  logic [POS_W-1:0]         beat_index;
   logic [4:0]               to_boundary;
   logic [POS_W-1:0]         beats_ready;
   logic [4:0]               row_burst;
@@ -249,8 +248,8 @@ module wru_engine_spill
   logic                     data_ready;
   logic [POS_W-1:0]         rows_in;
 
-  assign beat_index = burst_rows >> 1;
-  assign to_boundary = 5'd16 - {1'b0, beat_index[3:0]};
+  // a burst ends after 16 beats or at the next 4 KiB boundary of the address
+  assign to_boundary = (row_address[11:9] == 3'b111) ? 5'd16 - {1'b0, row_address[8:5]} : 5'd16;
   assign rows_in = ended ? rows_total + POS_W'(rows_total[0]) : {group_rows[POS_W-1:1], 1'b0};
   assign beats_ready = (rows_in - burst_rows) >> 1;
   assign row_burst = (beats_ready < POS_W'(to_boundary)) ? beats_ready[4:0] : to_boundary;
@@ -279,7 +278,6 @@ module wru_engine_spill
   logic [2:0]               reads_open;
   logic [3:0]               read_kind;
   logic                     peer_beat_open;
-  logic [POS_W-1:0]         read_beat_index;
   logic [4:0]               read_boundary;
   logic [POS_W-1:0]         read_beats_left;
   logic [POS_W-1:0]         read_room;
@@ -288,8 +286,7 @@ module wru_engine_spill
   logic                     read_peers_ready;
   logic                     read_peer_first;
 
-  assign read_beat_index = reads_rows >> 1;
-  assign read_boundary = 5'd16 - {1'b0, read_beat_index[3:0]};
+  assign read_boundary = (read_row_address[11:9] == 3'b111) ? 5'd16 - {1'b0, read_row_address[8:5]} : 5'd16;
   assign read_beats_left = (rows_total + POS_W'(1) - reads_rows) >> 1;
   assign read_burst = (read_beats_left < POS_W'(read_boundary)) ? read_beats_left[4:0] : read_boundary;
   assign read_room = (head_released + POS_W'(RING_SLOTS) - reads_rows) >> 1;
@@ -303,6 +300,12 @@ module wru_engine_spill
                           & (reads_peers + POS_W'(8) <= peers_taken + POS_W'(RING_SLOTS));
   assign read_peer_first = read_peers_ready & (~read_rows_ready | (reads_peers < peers_taken + POS_W'(64)));
 
+  // The ring slot after the last row of an odd group holds a stale record, so
+  // the second half of that beat is sent as zero.
+  logic pad_beat;
+
+  assign pad_beat = ended & rows_total[0] & (sent[POS_W-1:1] == rows_total[POS_W-1:1]);
+
   // channel beat
   always_comb begin
     spill_up_valid = 1'b0;
@@ -311,6 +314,9 @@ module wru_engine_spill
     spill_up_len = '0;
     spill_up_last = 1'b0;
     spill_up_data = {row_entry[sent[1:0] + 2'd1], row_entry[sent[1:0]]};
+    if (pad_beat) begin
+      spill_up_data[2*RECORD_W-1:RECORD_W] = '0;
+    end
     if (phase == REFILL) begin
       spill_up_valid = ~settle & (read_rows_ready_q | read_peers_ready_q);
       spill_up_kind = SPILL_UP_READ_ADDR;

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=${OUT:-build/engine}
 mkdir -p "$out"
 seed=${SEED:-1}
-tests=${TESTS:-"basic sizes rate spill drop"}
+tests=${TESTS:-"basic sizes rate spill drop unaligned edge"}
 
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
   rtl/wru_pkg.sv rtl/wru_clock_gate.sv models/ICGx1_ASAP7_75t_R.sv \
@@ -13,7 +13,7 @@ verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
   rtl/wru_offset_reader.sv rtl/wru_divider.sv rtl/wru_ratio.sv rtl/wru_emit.sv \
   rtl/wru_engine_spill.sv rtl/wru_engine.sv --top-module wru_engine > "$out/lint.log" 2>&1 || true
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
   -f tb/unit/engine.f --top-module wru_engine_tb -Mdir "$out/obj" -o wru_engine_tb > "$out/build.log" 2>&1
 
 status=0

@@ -7,7 +7,6 @@ module wru_engine_tb;
   localparam int MAX_GROUPS = 1 << 13;
   localparam int SPILL_BEATS = 1 << 14;
   localparam logic [ENGINE_W-1:0] ENGINE = 4'd5;
-  localparam logic [SPILL_ADDR_W-1:0] SPILL_BASE = 40'h12_3400_0000;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -25,6 +24,7 @@ module wru_engine_tb;
   logic                         in_mark_spill;
   logic [CFG_W-1:0]             in_cfg;
   logic [SPILL_SHIFT_W-1:0]     spill_shift;
+  logic [SPILL_ADDR_W-1:0]      spill_base;
   logic [CREDIT_W-1:0]          credit;
   logic                         group_done;
   logic                         idle;
@@ -70,7 +70,7 @@ module wru_engine_tb;
     .in_mark_valid    (in_mark_valid),
     .in_mark_spill    (in_mark_spill),
     .in_cfg           (in_cfg),
-    .spill_base       (SPILL_BASE),
+    .spill_base       (spill_base),
     .spill_shift      (spill_shift),
     .credit           (credit),
     .group_done       (group_done),
@@ -296,6 +296,7 @@ module wru_engine_tb;
     total_rows = 0;
     total_groups = 0;
     spill_shift = 5'd20;
+    spill_base = 40'h12_3400_0000;
     case (test_name)
       "sizes": begin
         int sizes [14];
@@ -335,6 +336,17 @@ module wru_engine_tb;
         add_group(1300, make_cfg(3, 13, 17, 200, 64'h5), 50);
         random_group(700);
         random_group(2);
+      end
+      "unaligned", "edge": begin
+        spill_shift = 5'd18;
+        spill_base = (test_name == "edge") ? 40'h34_5678_9FE0 : 40'h34_5678_9AE0;
+        random_group(4);
+        add_group(1025, make_cfg(2, 7, 4, 255, 64'h1), 40);
+        add_group(1536, make_cfg(1, 7, 255, 1, 64'h2), 0);
+        random_group(3);
+        add_group(2047, make_cfg(2, 7, 0, 4, 64'h3), 70);
+        add_group(1101, make_cfg(0, 13, 1, 255, 64'h4), 50);
+        random_group(9);
       end
       "drop": begin
         spill_shift = 5'd12;
@@ -381,6 +393,7 @@ module wru_engine_tb;
 
   // distributor stand-in
   longint rows_sent;
+  int     spill_group;
   int     groups_started;
   bit     driver_done;
 
@@ -443,6 +456,7 @@ module wru_engine_tb;
         in_mark_valid = 1'b1;
         in_mark_spill = 1'b1;
         spilled[g] = 1'b1;
+        spill_group = g;
         spill_hold = 1'b1;
         continue;
       end
@@ -493,9 +507,36 @@ module wru_engine_tb;
 
   function automatic int spill_index(input logic [39:0] address);
     logic [39:0] region;
-    region = SPILL_BASE + (40'(ENGINE) << effective_shift(int'(spill_shift)));
+    region = spill_base + (40'(ENGINE) << effective_shift(int'(spill_shift)));
     return int'((address - region) >> 5);
   endfunction
+
+  // rows of the spilled group at H + 16 p, and a zero record after an odd last row
+  task automatic check_records(input int index, input logic [255:0] data);
+    int half_beats;
+    int offset;
+    int position;
+    int first;
+    int size;
+    half_beats = 1 << (effective_shift(int'(spill_shift)) - 6);
+    offset = index % half_beats;
+    if (spill_group < 0 || offset >= half_beats / 2) return;
+    first = group_first[spill_group];
+    size = group_size[spill_group];
+    for (int k = 0; k < 2; k++) begin
+      position = 2 * offset + k;
+      if (position < size && data[k*128 +: 32] != row_id[first + position]) begin
+        $display("ERROR spilled record %0d of group %0d has id %h, expected %h", position, spill_group,
+                 data[k*128 +: 32], row_id[first + position]);
+        errors++;
+      end
+      if (position >= size && data[k*128 +: 128] != '0) begin
+        $display("ERROR pad record %0d of group %0d is %h, expected zero", position, spill_group,
+                 data[k*128 +: 128]);
+        errors++;
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -529,6 +570,7 @@ module wru_engine_tb;
               errors++;
             end else begin
               spill_memory[index] = spill_up_data;
+              check_records(index, spill_up_data);
             end
             if ((write_beat == write_queue_len[0]) != spill_up_last) begin
               $display("ERROR last flag on beat %0d of %0d", write_beat, write_queue_len[0]);
@@ -661,6 +703,7 @@ module wru_engine_tb;
     read_beat = 0;
     spill_writes = 0;
     spill_reads = 0;
+    spill_group = -1;
     rst_n = 1'b0;
     clear_inputs();
     in_cfg = '0;
@@ -668,7 +711,7 @@ module wru_engine_tb;
     begin
       int shift_now;
       shift_now = 20;
-      if (test_name == "spill") shift_now = 18;
+      if (test_name == "spill" || test_name == "unaligned" || test_name == "edge") shift_now = 18;
       if (test_name == "drop") shift_now = 12;
       for (int g = 0; g < total_groups; g++) begin
         if (test_name == "drop" && g >= 4) shift_now = 17;
