@@ -431,9 +431,10 @@ Spill configuration
 
 A ``COMMIT`` with bit 1 is answered at once and sets ``STATUS[2]``. The new
 base and shift are applied when no engine holds a spilled group, and
-``STATUS[2]`` then clears. While the change is pending the distributor assigns
-no new group, so ``row_ready`` stays low on a beat with a start flag; rows that
-continue an open group still flow.
+``STATUS[2]`` then clears. While the change is pending and no group is open at
+the input, ``row_ready`` stays low, so no new group starts. Rows that continue
+an open group still flow, and so does the beat that ends it, because refusing
+that beat could hold a spilled group open for ever.
 
 Memory test
 ~~~~~~~~~~~
@@ -472,6 +473,9 @@ halves in turn. In a half at address ``H``:
      - Record of row ``p``: [31:0] row ID, [95:32] payload, [127:96] rank
    * - ``H + 2^(SPILL_SHIFT-2) + 4 k``
      - End position of peer group ``k`` of the group
+
+When a spilled group has an odd number of rows, the record after its last row
+is written as zero.
 
 A half holds at most ``M = 2^(SPILL_SHIFT-6)`` rows. A group of more than
 ``M`` rows sets ``ERROR.spill_overflow`` and is dropped whole: none of its rows

@@ -153,6 +153,10 @@ Credits and descriptors
 
 Flow control to the engines is by credit, so no ready signal crosses the die in
 one cycle. Each engine has 1,024 ring credits, one per slot, and 8 descriptors.
+Each tile has 6 result credits towards the merger and 4 spill beat credits
+towards the spill port. Both loops take 8 cycles (send, three spine and port
+registers back, the pop, three forward), so a tile delivers ``6 / 8 = 0.75``
+results a cycle and the six tiles 4.5, against the 4 of the output.
 A slot is freed once its row has been read for the last time (as its own row
 and as the LEAD and LAG row of later rows), and a descriptor once the group's
 last read has been issued, because the ratio pipeline carries everything that
@@ -182,18 +186,24 @@ full input rate. Twelve engines must each sustain one row in three cycles for
 the unit to take four rows a cycle, so an engine has a margin of three against
 the group overheads (descriptor turn-around, peer-end pops and divider issue).
 
-The divider takes one division a cycle. PERCENT_RANK and CUME_DIST need one
-division for each peer group and NTILE one for each group, so a stream of rows
-that are all their own peer group still emits one row a cycle.
+The ratio unit divides once for each peer group (PERCENT_RANK and CUME_DIST)
+and once for each group (NTILE). A one-row group needs no division, because
+its values are 1, 0 and 1.0.
 
 Divider
 ~~~~~~~
 
 The quotient ``floor(a * 2^31 / d)`` with ``a <= d`` has 32 bits (``0x8000_0000``
-when ``a = d``), so a radix-2 restoring divider starts with the remainder ``a``
-and runs 32 compare-and-subtract stages of 33 bits, one a cycle. NTILE's
-``N / n`` uses the same stages with the remainder starting at zero and ``N``
-shifted in. Each stage fits well within a cycle at the slow corner.
+when ``a = d``). Each engine holds twelve serial radix-2 dividers that take
+divisions in turn, each giving one quotient bit a cycle, so an engine completes
+``12 / 32 = 0.375`` divisions a cycle. That covers the worst case of every row
+being its own peer group at the one row in three cycles that an engine must
+sustain. The divisor and remainder are 25 and 24 bits wide, because a group of
+more than ``2^24`` rows is longer than any half region and is dropped before it
+is divided. The subtraction is split into three carry-select blocks to fit the
+slow-corner cycle. NTILE's ``N / n`` uses the same units with the remainder
+starting at zero and ``N`` shifted in. A pipeline of 32 stages was tried first
+and held 3,056 flops an engine (Runs, run 1).
 
 Long groups
 ~~~~~~~~~~~
