@@ -39,3 +39,23 @@ routing stages exist.
      -
      - 336,633 (with tiles)
      - 001-first-synthesis
+   * - 2
+     - ``wru_tile``
+     - detailed placement
+     - +11.5
+     - 0
+     -
+     -
+     -
+     - 30,352 (with macros)
+     - 002-engine-and-top-cut
+   * - 2
+     - ``wru``
+     - detailed placement
+     - -201.9
+     - -99.9
+     -
+     -
+     -
+     - 292,617 (with tiles)
+     - 002-engine-and-top-cut
