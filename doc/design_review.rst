@@ -34,7 +34,7 @@ Findings R1 to R13 come from the first review and S1 to S6 from the second.
    * - R4
      - One-row groups: two descriptors an engine admit 2.2 groups a cycle against four.
      - serious
-     - Eight descriptors an engine, freed at the group's last read, and a ratio pipeline that issues across groups.
+     - Eight descriptors an engine; one-row groups skip the divider, and the dividers take divisions across group boundaries.
      - ``short``
    * - R5
      - A second long group on one engine spills over the first while it is read back; a spill base commit moves a region under a resident group.

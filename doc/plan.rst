@@ -159,21 +159,21 @@ registers back, the pop, three forward), so a tile delivers ``6 / 8 = 0.75``
 results a cycle and the six tiles 4.5, against the 4 of the output.
 A slot is freed once its row has been read for the last time (as its own row
 and as the LEAD and LAG row of later rows), and a descriptor once the group's
-last read has been issued, because the ratio pipeline carries everything that
-it needs after that.
+last row has been emitted.
 
 Each resident peer-end entry belongs to a peer group whose last row is still
 in the ring, and two entries never share a last row, so the peer-end FIFO
 cannot hold more entries than the ring holds rows. The slot credit therefore
 also covers the peer-end FIFO, and no second credit is kept.
 
-A one-row group holds its descriptor from the distributor register to its own
-read: seven cycles to the bank, about three to become ready and be read, and
-four to return the credit through the tile port, the two spine stages and the
-distributor, about 14 cycles in all. Twelve engines with 8 descriptors each
-hold 96 groups, so one-row groups are admitted at ``96 / 14``, about 6.9 groups
-a cycle, against the 4 that the input can bring. With two descriptors an
-engine the figure would be 1.7.
+A one-row group needs no division (its values are 1, 0 and 1.0), so it holds
+its descriptor from the distributor register to its emission: seven cycles to
+the bank, about three to become ready and be read, two to be emitted, and four
+to return through the tile port, the two spine stages and the distributor,
+about 16 cycles in all. Twelve engines with 8 descriptors each hold 96 groups,
+so one-row groups are admitted at ``96 / 16``, about 6 groups a cycle, against
+the 4 that the input can bring. Four groups a cycle allow a descriptor lifetime
+of at most 24 cycles. With two descriptors an engine the figure would be 1.5.
 
 Emission rate
 ~~~~~~~~~~~~~
