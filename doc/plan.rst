@@ -379,40 +379,43 @@ the spine centre line with its centre two-fifths of the die width from the west
 edge. It blocks cells and M1 to M7, so every wire that runs along the spine
 through its x-range must pass in a corridor north or south of it.
 
-.. list-table:: Wires crossing the field's x-range
+The field lies in the middle tile column, west of its centre. Each corridor
+serves one row of tiles: the two eastern tiles of the row are fed across the
+field from the west end, and the western tile reaches the spill port and the
+registers at the east end across it.
+
+.. list-table:: Wires crossing the field in one corridor
    :header-rows: 1
 
    * - Bus
      - Wires
-   * - row beat to the stage-2 registers of columns 1 and 2 (4 x 167 lane bits, valid, marker, active configuration 143)
-     - 818
-   * - results of the four eastern tiles to the merger (4 x 193) and their credits
-     - 776
-   * - credits, group done and idle of the four eastern tiles
-     - 36
-   * - spill channels of the two western tiles to the spill port (2 x 308 up, 2 x 265 down, credits)
-     - 1,148
-   * - memory test start, mode and results of the two western tiles
-     - 32
-   * - active configuration and commit from the registers to the distributor, status and counters back
-     - 220
-   * - drop counts of the western tiles, resets, test and scan
-     - 36
-   * - total
-     - about 3,070
+   * - row beat and active configuration, once a corridor
+     - tile ``dist_`` and ``cfg_`` inputs
+   * - results, credits, group done and idle of the two eastern tiles
+     - 2 x (``merge_`` ports + 9)
+   * - spill channel and memory test of the western tile
+     - ``spill_`` and ``bist_`` ports
+   * - total, from the tile's port list (run 2)
+     - 1,825
 
-Horizontal routing in the top is on M2, M4 and M6, at 36, 48 and 64 nm pitch,
-64 tracks a micrometre together. At 60% use the corridors take 38 wires a
-micrometre, so they need about 80 um together, 40 um on each side. With the
-field and its halo (60 um) the spine is about 140 um high.
+Horizontal routing in the top's corridors is taken on M4 and M6, at 48 and 64
+nm pitch, 36.5 tracks a micrometre together, and 60% of them is given to these
+buses (M2 is left to the standard cells). A corridor then needs
+``1,825 / (0.6 x 36.5) = 83.4`` um, and with the field and its halo (60 um)
+the spine must be at least 227 um high. The floorplan script computes this
+from the tile's ports and fails the outline if the spine would come out
+smaller.
 
 Die and tile outline
 ~~~~~~~~~~~~~~~~~~~~
 
-The first estimate, replaced by the figures of the first synthesis in the runs
-record, is a tile of about 215 x 155 um at 62% utilization (cells and macros
-over the tile area), a spine of 140 um, and a die of ``3 x 215 + 2 x 12 + 6 =
-675`` um by ``2 x 155 + 140 = 450`` um, which is 3:2. Tiles route on M1 to M6
+The first estimate was a tile of about 215 x 155 um and a die of about 675 x
+450 um. The tile is set by its macro band: eight 256x128 macros in facing pairs
+with collar channels, and the eight 256x32 macros, make it 295.5 um wide, and
+62% utilization then gives 153.4 um (run 2). Three tiles, two 10 um channels
+and room at both ends for the distributor, merger, spill port and registers
+give a die 988.2 um wide, and the 3:2 outline makes it 658.8 um high, which
+leaves a spine of 342 um, above the 227 um derived. Tiles route on M1 to M6
 with their power pins on M6; the top routes on M1 to M7, and its power grid is
 on M8 and M9, which continue over the field.
 
