@@ -29,8 +29,10 @@ flow-background:
 # content stamps
 # A stage reruns when the sha256 of its inputs or settings changes. The stamp
 # is rewritten only then, so make sees a new date only on a change of content.
-stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Each make process writes its own scratch file, because CI runs several
+# checks that depend on the same stamps at once.
+stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.$$$$.new; \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # level settings
 wru_tile_SCAN_CHAINS = $(TILE_SCAN_CHAINS)

@@ -1,5 +1,5 @@
-Run 2: engine and top cut down, placed at commit fd3af75
-========================================================
+Run 2: engine and top cut down, placed at commit 490e822
+=========================================================
 
 Run 1 showed an engine three times its planned size and paths of 27 to 37
 logic levels. The 32-stage divider pipeline was replaced by twelve serial
@@ -10,7 +10,7 @@ the top, every register-port output now comes from a flop, the spill port's
 valids and readies drive only their pins, and the merger keeps 6 result slots a
 tile, which its 8-cycle credit loop needs for 4.5 results a cycle.
 
-``make flow THREADS=8`` on commit fd3af75 gave:
+``make flow THREADS=8`` on commit 490e822 gave:
 
 .. list-table::
    :header-rows: 1

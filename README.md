@@ -12,7 +12,7 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 **Status: not signed off.** Both levels are synthesized and placed at full size
 (issue milestone "trial netlist"); clock trees, routing, GDS and the full
-sign-off run are not done yet. Layout figures come from run 2 of `runs/` (`make flow` on commit fd3af75); bench figures from `signoff run --only lock,design,bench` on commit 490e822.
+sign-off run are not done yet. Figures come from commit 490e822: layout from run 2 of `runs/` (`make flow`), bench from `signoff run --only lock,design,bench`.
 
 ## Targets and results
 
