@@ -30,7 +30,7 @@ sign-off run are not done yet. Figures come from commit 490e822: layout from run
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 342 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, last netlist against RTL | proved | tile proved; top undecided at 2,400 s | open |
+| Equivalence, last netlist against RTL | proved | tile: the previous netlist proved in about a minute, the 490e822 netlist not decided yet; top undecided at 2,400 s | open |
 | Hold, IR drop, DRC, LVS, clock trees, routing | sign-off | not run yet | open |
 
 ## Open items
@@ -43,7 +43,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
   the unit takes 2,627 rows per 1,000 cycles in the workload run.
 - The unit is twice its cell estimate, so the scan chains are about twice their
   limit at the present allocation of 8 a tile and 16 at the top.
-- The top's equivalence proof is undecided within its time budget.
+- The top's equivalence proof is undecided within its time budget, and the
+  tile's proof of the 490e822 netlist was still running when this was written.
 - Clock trees, routing, GDS, IR drop, coverage, mutants and the full sign-off
   have not been run; `SIGNOFF PASS` has not been reached at either level.
 
