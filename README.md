@@ -10,9 +10,10 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![Top level after detailed placement: six tiles along the spine, the TSV field keep-out two-fifths from the west edge](doc/images/wru_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size
-(issue milestone "trial netlist"); clock trees, routing, GDS and the full
-sign-off run are not done yet. Figures come from commit 490e822: layout from run 2 of `runs/` (`make flow`), bench from `signoff run --only lock,design,bench`.
+**Status: not signed off.** Both levels are synthesized and placed at full
+size; clock trees, routing, GDS and the full sign-off run are not done yet.
+Figures come from commit 490e822: layout from run 2 of `runs/` (`make flow`),
+bench from `signoff run --only lock,design,bench`.
 
 ## Targets and results
 
