@@ -1,22 +1,27 @@
 include flow/config.mk
+include flow/routing.mk
 include tools/tools.mk
 
-BUILD = build/flow
+BUILD ?= build/flow
 RTL = rtl/wru_pkg.sv $(sort $(filter-out rtl/wru_pkg.sv,$(wildcard rtl/*.sv)))
 LEVELS = wru_tile wru
+TOP_UNITS = wru wru_distributor wru_spine_stage wru_merger wru_spill_port wru_registers wru_clock_mux wru_reset_pipe
+wru_RTL = $(RTL)
+wru_tile_RTL = $(filter-out $(addprefix rtl/,$(addsuffix .sv,$(TOP_UNITS))),$(RTL))
 
 export PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
 export TILE_UTILIZATION TILE_ASPECT TILE_CHANNEL TOP_CHANNEL
 export TSV_WIDTH TSV_HEIGHT TSV_HALO TSV_CENTRE TAP_DISTANCE PLACE_DENSITY SCAN_CHAIN_LIMIT
 export FLOW_DIR = flow
 
-.PHONY: all flow flow-background tile top synth pictures check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all flow flow-background tile top views synth pictures check-floorplan check-floorplan-bad clean-flow FORCE
 all: flow
 
 flow: tile top
 
-tile: $(BUILD)/wru_tile/placed.def $(BUILD)/wru_tile/wru_tile.lef $(BUILD)/wru_tile/wru_tile_tt.lib $(BUILD)/wru_tile/wru_tile_ff.lib
-top: $(BUILD)/wru/placed.def
+tile: $(BUILD)/wru_tile/placed.def $(BUILD)/wru_tile/final.gds views
+top: $(BUILD)/wru/placed.def $(BUILD)/wru/final.gds
+views: $(BUILD)/wru_tile/wru_tile.lef $(BUILD)/wru_tile/wru_tile_ss.lib $(BUILD)/wru_tile/wru_tile_tt.lib $(BUILD)/wru_tile/wru_tile_ff.lib
 
 synth: $(BUILD)/wru_tile/synth.v $(BUILD)/wru/synth.v
 
@@ -44,6 +49,8 @@ wru_tile_TAP_HALO = 2
 wru_tile_BLACKBOX =
 wru_tile_BLOCK_LEFS =
 wru_tile_BLOCK_LIBS =
+wru_tile_BLOCK_FAST_LIBS =
+wru_tile_BLOCK_GDS =
 wru_SCAN_CHAINS = $(TOP_SCAN_CHAINS)
 wru_SIGNAL_LAYERS = $(TOP_LAYERS)
 wru_SUPPLY_LAYER = $(lastword $(TOP_SUPPLY_LAYERS))
@@ -53,6 +60,8 @@ wru_TAP_HALO = 5
 wru_BLACKBOX = wru_tile
 wru_BLOCK_LEFS = $(BUILD)/wru_tile/wru_tile.lef
 wru_BLOCK_LIBS = $(BUILD)/wru_tile/wru_tile_ss.lib
+wru_BLOCK_FAST_LIBS = $(BUILD)/wru_tile/wru_tile_ff.lib
+wru_BLOCK_GDS = $(BUILD)/wru_tile/final.gds
 
 stage_env = LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc \
   STAGE_IN=$(BUILD)/$(1)/$(3) STAGE_OUT=$(BUILD)/$(1)/$(2) BUILD_DIR=$(BUILD)/$(1) TAP_HALO=$($(1)_TAP_HALO) \
@@ -60,15 +69,21 @@ stage_env = LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc \
   SUPPLY_LAYER=$($(1)_SUPPLY_LAYER) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_FIRST=$($(1)_SCAN_FIRST) \
   BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)"
 
+# stages from the clock tree on load the slow and the fast corner
+routed_env = TWO_CORNERS=1 FAST_LIBS="$(FAST_LIBS)" BLOCK_FAST_LIBS="$($(1)_BLOCK_FAST_LIBS)" \
+  CTS_MAX_SKEW=$(CTS_MAX_SKEW) MACRO_CLOCK_DELAY=$(MACRO_CLOCK_DELAY) MACRO_CLOCK_ADVANCE=$(MACRO_CLOCK_ADVANCE) MACRO_CLOCK_ROOT=$(MACRO_CLOCK_ROOT) MACRO_CLOCK_WINDOW=$(MACRO_CLOCK_WINDOW) CLOCK_BALANCE_DELAY=$(CLOCK_BALANCE_DELAY) SRAM_CELLS="$(SRAM_CELLS)" \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+routed_inputs = flow/routing.mk constraints/$(1).sdc flow/load.tcl flow/timing.tcl flow/report_cells.tcl
+
 run_stage = $(stage_env) $(call pnr_cmd,flow/$(4).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 
 define level_flow
-$(BUILD)/$(1)/synth.hash: $(RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $($(1)_BLOCK_LIBS) FORCE
+$(BUILD)/$(1)/synth.hash: $($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $($(1)_BLOCK_LIBS) FORCE
 	$$(call stamp,$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $($(1)_BLACKBOX))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
-	( $$(call synth_cmd,$(1),$(BUILD)/$(1),constraints/$(1).sdc,$(RTL),$($(1)_BLACKBOX),$($(1)_BLOCK_LIBS),$($(1)_BLOCK_LEFS)) ) \
+	( $$(call synth_cmd,$(1),$(BUILD)/$(1),constraints/$(1).sdc,$($(1)_RTL),$($(1)_BLACKBOX),$($(1)_BLOCK_LIBS),$($(1)_BLOCK_LEFS)) ) \
 	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 
 $(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/synth.v constraints/$(1).sdc flow/config.mk flow/load.tcl flow/timing.tcl \
@@ -92,21 +107,65 @@ $(BUILD)/$(1)/4_placed.odb: $(BUILD)/$(1)/4_placed.hash
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/4_placed.odb
 	cp $(BUILD)/$(1)/4_placed.def $$@
+
+$(BUILD)/$(1)/5_cts.hash: $(BUILD)/$(1)/4_placed.odb $(routed_inputs) flow/cts.tcl flow/report_clock.tcl $($(1)_BLOCK_FAST_LIBS) FORCE
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.hash
+	$(routed_env) $$(call run_stage,$(1),5_cts,4_placed,cts)
+
+$(BUILD)/$(1)/6_global_route.hash: $(BUILD)/$(1)/5_cts.odb $(routed_inputs) flow/global_route.tcl FORCE
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
+
+$(BUILD)/$(1)/6_global_route.odb: $(BUILD)/$(1)/6_global_route.hash
+	$(routed_env) $$(call run_stage,$(1),6_global_route,5_cts,global_route)
+
+$(BUILD)/$(1)/7_routed.hash: $(BUILD)/$(1)/6_global_route.odb $(routed_inputs) flow/detail_route.tcl FORCE
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
+
+$(BUILD)/$(1)/7_routed.odb: $(BUILD)/$(1)/7_routed.hash
+	$(routed_env) $$(call run_stage,$(1),7_routed,6_global_route,detail_route)
+
+$(BUILD)/$(1)/8_final.hash: $(BUILD)/$(1)/7_routed.odb $(routed_inputs) flow/finish.tcl flow/report_clock.tcl flow/netlist.tcl FORCE
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
+
+$(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.hash
+	$(routed_env) $$(call run_stage,$(1),8_final,7_routed,finish)
+	STAGE_DB=$(BUILD)/$(1)/7_routed.odb NETLIST_OUT=$(BUILD)/$(1)/final.v $(call stage_env,$(1)) $(routed_env) \
+	  $$(call pnr_cmd,flow/netlist.tcl) > $(BUILD)/$(1)/final_netlist.log 2>&1
+	cp $(BUILD)/$(1)/7_routed.def $(BUILD)/$(1)/final.def
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_final.odb flow/gds.py $($(1)_BLOCK_GDS)
+	GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$$@ GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $($(1)_BLOCK_LEFS)" \
+	  GDS_FILES="$(CELL_GDS) $($(1)_BLOCK_GDS)" GDS_EMPTY_CELLS="$(SRAM_CELLS)" \
+	  $(PYTHON) flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 
 # tile views for the top
-$(BUILD)/wru_tile/abstract.hash: $(BUILD)/wru_tile/4_placed.odb constraints/wru_tile.sdc flow/load.tcl flow/timing.tcl flow/abstract.tcl FORCE
+# Each corner's timing view is written in a session with only that corner
+# loaded, from the routed tile and its extracted parasitics.
+$(BUILD)/wru_tile/abstract.hash: $(BUILD)/wru_tile/8_final.odb constraints/wru_tile.sdc flow/load.tcl flow/timing.tcl flow/abstract.tcl FORCE
 	$(call stamp,)
 
 $(BUILD)/wru_tile/wru_tile.lef $(BUILD)/wru_tile/wru_tile_ss.lib &: $(BUILD)/wru_tile/abstract.hash
-	VIEW_CORNER=ss $(call run_stage,wru_tile,abstract,4_placed,abstract)
+	VIEW_CORNER=ss $(call run_stage,wru_tile,abstract_ss,8_final,abstract)
 
 $(BUILD)/wru_tile/wru_tile_tt.lib: $(BUILD)/wru_tile/abstract.hash
-	VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" $(call run_stage,wru_tile,abstract_tt,4_placed,abstract)
+	VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" $(call run_stage,wru_tile,abstract_tt,8_final,abstract)
 
 $(BUILD)/wru_tile/wru_tile_ff.lib: $(BUILD)/wru_tile/abstract.hash
-	VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" $(call run_stage,wru_tile,abstract_ff,4_placed,abstract)
+	VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" $(call run_stage,wru_tile,abstract_ff,8_final,abstract)
+
+# supply sources of the top
+# The sign-off configuration reads the bump feed points from a generated file,
+# which is made again whenever the top's floorplan changes.
+power-sources: $(BUILD)/wru/2_floorplan.odb scripts/power_sources.tcl
+	SOURCES_DEF=$(BUILD)/wru/2_floorplan.def SOURCES_OUT=signoff/wru_sources.toml \
+	  BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BLOCK_LEFS="$(wru_BLOCK_LEFS)" \
+	  $(call openroad_cmd,scripts/power_sources.tcl) > $(BUILD)/wru/power_sources.log 2>&1 \
+	  || { tail -20 $(BUILD)/wru/power_sources.log; exit 1; }
+.PHONY: power-sources
 
 # checks on the placed levels
 export TILE_SCAN_CHAINS TOP_SCAN_CHAINS TILE_LAYERS TOP_LAYERS

@@ -10,9 +10,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $views
+set ::clock_tree_built 1
 read_sdc $::env(BUILD_DIR)/views.sdc
 source $::env(FLOW_DIR)/timing.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD_DIR)/final.spef
 
 # one corner a session, since a model written with several corners loaded
 # takes the slow clock-to-output into every view

@@ -50,3 +50,4 @@ SCAN_CHAIN_LIMIT = 1500
 
 # placement
 PLACE_DENSITY = 0.68
+PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -7,8 +7,6 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/$::env(LEVEL)_floorplan.tcl
 source $::env(FLOW_DIR)/timing.tcl
 
-source $::env(FLOW_DIR)/$::env(LEVEL)_pins.tcl
-
 # well taps
 # Rows are cut around each macro, and every row segment gets a tap at each end.
 tapcell -distance $::env(TAP_DISTANCE) \
@@ -16,6 +14,9 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(TAP_HALO) -halo_width_y $::env(TAP_HALO)
 
 source $::env(FLOW_DIR)/$::env(LEVEL)_grid.tcl
+
+# pins go in after the grid, so they keep clear of its straps
+source $::env(FLOW_DIR)/$::env(LEVEL)_pins.tcl
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 

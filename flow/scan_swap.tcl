@@ -1,7 +1,8 @@
 # scan flop swap
 # scan_replace crashes on this platform, so every plain flop is rebuilt as the
 # scan flop of the same drive under its own name. SI stays open until the
-# chains are stitched by location after global placement.
+# chains are stitched by location after global placement. A flop in a
+# placement region keeps its region.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -20,9 +21,11 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} { $region addInst $scan_inst }
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
   }

@@ -21,6 +21,11 @@ set peer_master [[ord::get_db] findMaster fakeram7_256x32]
 set ring_width [ord::dbu_to_microns [$ring_master getWidth]]
 set ring_height [ord::dbu_to_microns [$ring_master getHeight]]
 set peer_width [ord::dbu_to_microns [$peer_master getWidth]]
+set peer_height [ord::dbu_to_microns [$peer_master getHeight]]
+
+# Stacked peer-end macros keep a gap between them, since their pins at the
+# abutting corners break the M4 end-of-line rules.
+set peer_upper [expr {ceil(($peer_height + 1.0) / 0.27) * 0.27}]
 
 # outline
 # Each engine has two pairs of ring banks and one pair of stacked peer-end
@@ -71,7 +76,7 @@ foreach engine {0 1} {
   set pairs [list \
     [list $ring_width [list [lindex $rings 0] 0.0] [list [lindex $rings 1] 0.0]] \
     [list $ring_width [list [lindex $rings 2] 0.0] [list [lindex $rings 3] 0.0]] \
-    [list $peer_width [list [lindex $peers 0] 0.0 [lindex $peers 1] 42.0] [list [lindex $peers 2] 0.0 [lindex $peers 3] 42.0]]]
+    [list $peer_width [list [lindex $peers 0] 0.0 [lindex $peers 1] $peer_upper] [list [lindex $peers 2] 0.0 [lindex $peers 3] $peer_upper]]]
   set x [expr {$engine == 0 ? 0.0 : $width}]
   foreach pair $pairs {
     lassign $pair macro_width west east

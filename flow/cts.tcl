@@ -1,0 +1,143 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(STAGE_IN).odb
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/timing.tcl
+set reports $::env(STAGE_OUT)
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The SRAMs are taken off the register tree and hung on a branch of their own
+# once it is built, so the tree builder neither balances them against the
+# registers nor mixes them into register clusters. Tiles at the top stay on
+# the tree, which balances them by the latency that their views give.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SRAM_CELLS)} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "clk"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
+
+# register tree
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+
+# Port delays count from the registers' mean clock arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# SRAM branch
+# The SRAMs get a tree of their own from the clock port, built after the
+# register tree, so their clock pins lead the collar registers. Delay buffers
+# then go ahead of the register tree's root, or of the branch, until the
+# latest SRAM clock pin leads the registers' mean latency by the advance at
+# the slow corner, and by no more than the advance plus its window.
+proc late_clock_arrivals {pins corner} {
+  set arrivals {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $late
+  }
+  return [lsort -real $arrivals]
+}
+
+if {[llength $macro_pins]} {
+  set pins {}
+  foreach pin $macro_pins {
+    lassign $pin iterm net_name
+    $iterm connect [$block findNet $net_name]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set sram_root [insert_buffer -buffer_cell $::env(MACRO_CLOCK_ROOT) -load_pins $pins \
+    -buffer_name sram_clock_root -net_name sram_clock]
+  set sram_net [[[$sram_root findITerm Y] getNet] getName]
+  clock_tree_synthesis -clk_nets $sram_net -sink_clustering_size 2 -max_skew $::env(CTS_MAX_SKEW)
+  set_propagated_clock [all_clocks]
+
+  set branch {}
+  set register_stage [get_pins clkbuf_0_*/A]
+  set sram_stage [get_pins [$sram_root getName]/A]
+  for {set stages 0} {$stages < 16} {incr stages} {
+    estimate_parasitics -placement
+    set advance [expr {[mean_clock_arrival clk ss] - [lindex [late_clock_arrivals $pins ss] end]}]
+    puts [format "SRAM clock advance %.1f ps at ss" $advance]
+    if {$advance < $::env(MACRO_CLOCK_ADVANCE)} {
+      set stage [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DELAY) -load_pins $register_stage \
+        -buffer_name register_clock_delay -net_name register_clock_delay]
+      set register_stage [get_pins [$stage getName]/A]
+    } elseif {$advance > $::env(MACRO_CLOCK_ADVANCE) + $::env(MACRO_CLOCK_WINDOW)} {
+      set stage [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DELAY) -load_pins $sram_stage \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay]
+      set sram_stage [get_pins [$stage getName]/A]
+    } else {
+      break
+    }
+    lappend branch $stage
+  }
+  if {[llength $branch]} { set_dont_touch $branch }
+  detailed_placement
+}
+
+# register clock balance
+# reg_clk is divided from the core clock outside the unit and its paths to
+# and from the core domain are timed as synchronous, so its tree is delayed
+# at its root until its registers' mean latency is within the skew limit of
+# the core clock's. The core tree is the longer one at the top, because the
+# tiles' own trees must start early enough to land on the top's registers.
+foreach clock [get_clocks -quiet reg_clk] {
+  set name [get_name $clock]
+  set stage [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"]
+  set stages 0
+  set balance {}
+  while {$stages < 64} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival $name ss]}]
+    if {$gap < $::env(CTS_MAX_SKEW) / 2.0} break
+    incr stages
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_DELAY) -load_pins $stage \
+      -buffer_name ${name}_balance -net_name ${name}_balance]
+    lappend balance $buffer
+    set stage [get_pins [$buffer getName]/A]
+  }
+  if {[llength $balance]} { set_dont_touch $balance }
+  puts [format "%s: %d balance stages, %.1f ps behind clk at ss" $name $stages $gap]
+}
+detailed_placement
+
+# repair with the tree in
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports.timing.txt
+report_tns >> $reports.timing.txt
+report_worst_slack -min >> $reports.timing.txt
+report_tns -min >> $reports.timing.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $reports.timing.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format end >> $reports.timing.txt
+report_checks -path_delay max -corner ss -group_path_count 6 > $reports.paths.txt
+report_checks -path_delay min -corner ff -group_path_count 6 >> $reports.paths.txt
+report_clock_skew -corner ss > $reports.clock.txt
+report_clock_skew -corner ff >> $reports.clock.txt
+source $::env(FLOW_DIR)/report_clock.tcl
+set cells_report $reports.cells.txt
+source $::env(FLOW_DIR)/report_cells.tcl
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

@@ -1,0 +1,17 @@
+# clock tree and repair (ps)
+CTS_MAX_SKEW = 30
+SETUP_MARGIN = 10
+HOLD_MARGIN = 4
+
+# layout streaming
+CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_CELLS = fakeram_256x128 fakeram7_256x32
+MACRO_CLOCK_ADVANCE = 90
+MACRO_CLOCK_DELAY = BUFx2_ASAP7_75t_L
+MACRO_CLOCK_ROOT = BUFx4f_ASAP7_75t_L
+MACRO_CLOCK_WINDOW = 60
+
+# supply bumps over the top, for its sign-off drop analysis (um)
+BUMP_PITCH = 50
+BUMP_PAD = 16
+CLOCK_BALANCE_DELAY = HB4xp67_ASAP7_75t_L
