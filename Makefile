@@ -215,3 +215,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(LAST_STAGE).odb
 ci:
 	scripts/ci.sh
 .PHONY: ci
+
+# own checks: scan shift, four-state reset, and across the levels
+include scripts/checks.mk
+include scripts/levels.mk

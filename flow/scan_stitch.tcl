@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set length [expr {int(ceil(double([llength $flops]) / $chains))}]
 
+# chain order as stitched, one line a chain: port, length, flops from scan_in on
+set chain_list [open $::env(STAGE_OUT).chains w]
+
 proc output_net {block iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -36,11 +39,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set strip [lsort -integer -index 1 [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+  set order {}
   foreach flop $strip {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $net
     set net [output_net $block [$inst findITerm QN]]
+    lappend order [$inst getName]
   }
+  puts $chain_list "$port [llength $order] [join $order]"
 
   # scan output port, which synthesis left on a tie cell, maybe through a buffer
   set scan_out [$block findBTerm "scan_out\[$port\]"]
@@ -61,6 +67,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts "scan chain $port: [llength $strip] flops"
 }
+
+close $chain_list
 
 # tie cells left without a load
 foreach inst [$block getInsts] {

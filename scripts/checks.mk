@@ -1,0 +1,118 @@
+include tools/sim.mk
+
+CHECK_DIR = $(BUILD)/checks
+TILE_NETLIST ?= $(BUILD)/wru_tile/final.v
+TOP_NETLIST ?= $(BUILD)/wru/final.v
+TILE_CHAINS ?= $(BUILD)/wru_tile/3_place_global.chains
+TOP_CHAINS ?= $(BUILD)/wru/3_place_global.chains
+
+# tiles 0 to 5, which hold scan ports 8t to 8t+7
+TILE_INSTANCES = u_tile_n0 u_tile_n1 u_tile_n2 u_tile_s0 u_tile_s1 u_tile_s2
+
+.PHONY: check-scan check-scan-wru_tile check-scan-wru check-scan-bad
+.PHONY: check-x check-x-rtl-wru_tile check-x-rtl-wru check-x-netlist-wru_tile check-x-netlist-wru check-x-bad
+
+# netlist of a layout stage
+$(BUILD)/%.v: $(BUILD)/%.odb flow/netlist.tcl
+	STAGE_DB=$< NETLIST_OUT=$@ $(call pnr_cmd,flow/netlist.tcl) > $(basename $@).netlist.log 2>&1 \
+	  || { tail -20 $(basename $@).netlist.log; exit 1; }
+
+$(TILE_CHAINS): $(BUILD)/wru_tile/3_place_global.odb
+$(TOP_CHAINS): $(BUILD)/wru/3_place_global.odb
+
+# cell models
+# The kit has behavioural models of the regular-Vt cells only. The other
+# flavours share their function, so their models are the same files under
+# the flavour's cell names.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+CELL_FLAVOURS = L SL
+FLAVOUR_MODELS = $(foreach flavour,$(CELL_FLAVOURS),$(addprefix $(CHECK_DIR)/cells/$(flavour)_,$(notdir $(CELL_MODELS))))
+
+$(FLAVOUR_MODELS) &: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/cells
+	for flavour in $(CELL_FLAVOURS); do for model in $(CELL_MODELS); do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(CHECK_DIR)/cells/$${flavour}_$$(basename $$model); \
+	done; done
+
+MEMORY_MODELS = models/wru_sim_fault.sv models/fakeram_256x128.sv models/fakeram7_256x32.sv
+RTL_MODELS = $(MEMORY_MODELS) models/ICGx1_ASAP7_75t_R.sv
+NETLIST_MODELS = rtl/wru_pkg.sv $(MEMORY_MODELS) $(CELL_MODELS) $(FLAVOUR_MODELS)
+
+wru_tile_NETLISTS = $(TILE_NETLIST)
+wru_NETLISTS = $(TOP_NETLIST) $(TILE_NETLIST)
+
+# scan shift
+# Every chain is traced in the netlist against the stitched order, then all
+# chains of the level shift a walking one, a walking zero and random bits at
+# once. The top runs with the tile netlists in it.
+check-scan: check-scan-wru_tile check-scan-wru
+
+wru_tile_CHAIN_ARGS = --chains $(TILE_CHAINS)
+wru_CHAIN_ARGS = --chains $(TOP_CHAINS) --block-chains $(TILE_CHAINS) --block-instances "$(TILE_INSTANCES)"
+
+check-scan-wru_tile: $(TILE_NETLIST) $(TILE_CHAINS) $(FLAVOUR_MODELS)
+check-scan-wru: $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_CHAINS) $(TILE_CHAINS) $(FLAVOUR_MODELS)
+
+check-scan-wru_tile check-scan-wru: check-scan-%:
+	@mkdir -p $(CHECK_DIR)/$*
+	python3 scripts/scan_chains.py $(addprefix --netlist ,$($*_NETLISTS)) --top $* $($*_CHAIN_ARGS) \
+	  --out $(CHECK_DIR)/$*/scan_chains.txt > $(CHECK_DIR)/$*/scan_trace.log 2>&1 \
+	  || { cat $(CHECK_DIR)/$*/scan_trace.log; exit 1; }
+	$(call sim_netlist_cmd,$*_scan_tb,$(NETLIST_MODELS) $($*_NETLISTS) tb/scan/scan_shifter.sv tb/scan/$*_scan_tb.sv \
+	  +chains=$(CHECK_DIR)/$*/scan_chains.txt) > $(CHECK_DIR)/$*/scan.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/$*/scan_trace.log; grep -E "^chain|scan shift" $(CHECK_DIR)/$*/scan.log; \
+	  grep -q "^scan shift: .* chains pass" $(CHECK_DIR)/$*/scan.log && test $$status -eq 0
+
+# A tile netlist with one flop taken out of chain 3 must fail on that chain
+# alone, with the trace, the length and the inversion all wrong.
+BAD_SCAN_CHAIN = 3
+BAD_SCAN_FLOP = 100
+
+check-scan-bad: $(TILE_NETLIST) $(TILE_CHAINS) $(FLAVOUR_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	python3 tests/cases/skip_scan_flop.py $(TILE_NETLIST) $(TILE_CHAINS) $(BAD_SCAN_CHAIN) $(BAD_SCAN_FLOP) \
+	  $(CHECK_DIR)/scan_bad/wru_tile.v > $(CHECK_DIR)/scan_bad/expected.txt
+	python3 scripts/scan_chains.py --netlist $(CHECK_DIR)/scan_bad/wru_tile.v --top wru_tile --chains $(TILE_CHAINS) \
+	  --out $(CHECK_DIR)/scan_bad/scan_chains.txt > $(CHECK_DIR)/scan_bad/scan_trace.log 2>&1
+	$(call sim_netlist_cmd,wru_tile_scan_tb,$(NETLIST_MODELS) $(CHECK_DIR)/scan_bad/wru_tile.v \
+	  tb/scan/scan_shifter.sv tb/scan/wru_tile_scan_tb.sv +chains=$(CHECK_DIR)/scan_bad/scan_chains.txt) \
+	  > $(CHECK_DIR)/scan_bad/scan.log 2>&1; \
+	  status=$$?; grep -E "^chain|scan shift" $(CHECK_DIR)/scan_bad/scan.log; \
+	  if [ $$status -eq 0 ] || [ "$$(grep -c 'FAIL$$' $(CHECK_DIR)/scan_bad/scan.log)" -ne 1 ] \
+	    || ! grep -qE -f $(CHECK_DIR)/scan_bad/expected.txt $(CHECK_DIR)/scan_bad/scan.log; then \
+	    echo "skipped scan flop not caught"; exit 1; fi
+
+# unknown control outputs after reset
+# From an all-X start, with the memories unknown, the resets are held for
+# their minimum length and the inputs stay idle. Every control output must
+# be 0 or 1 in each of the next 48 cycles.
+check-x: check-x-rtl-wru_tile check-x-rtl-wru check-x-netlist-wru_tile check-x-netlist-wru
+
+x_result = status=$$?; grep -E "(unknown|known in|X or Z|: FAIL|x check)" $(1); \
+  grep -q "^x check: .* known after reset" $(1) && test $$status -eq 0
+
+check-x-rtl-wru_tile check-x-rtl-wru: check-x-rtl-%:
+	@mkdir -p $(CHECK_DIR)/$*
+	$(call sim_cmd,$*_xcheck_tb,$(RTL_MODELS) $(RTL) tb/xcheck/$*_xcheck_tb.sv) > $(CHECK_DIR)/$*/x_rtl.log 2>&1; \
+	  $(call x_result,$(CHECK_DIR)/$*/x_rtl.log)
+
+check-x-netlist-wru_tile: $(TILE_NETLIST) $(FLAVOUR_MODELS)
+check-x-netlist-wru: $(TOP_NETLIST) $(TILE_NETLIST) $(FLAVOUR_MODELS)
+
+check-x-netlist-wru_tile check-x-netlist-wru: check-x-netlist-%:
+	@mkdir -p $(CHECK_DIR)/$*
+	$(call sim_netlist_cmd,$*_xcheck_tb,$(NETLIST_MODELS) $($*_NETLISTS) tb/xcheck/$*_xcheck_tb.sv) \
+	  > $(CHECK_DIR)/$*/x_netlist.log 2>&1; \
+	  $(call x_result,$(CHECK_DIR)/$*/x_netlist.log)
+
+# A copy of the RTL whose memory test controller drops the reset of its
+# result registers must leave the tile's bist_done unknown.
+check-x-bad:
+	@mkdir -p $(CHECK_DIR)/x_bad
+	python3 tests/cases/drop_bist_reset.py rtl $(CHECK_DIR)/x_bad/rtl
+	$(call sim_cmd,wru_tile_xcheck_tb,$(RTL_MODELS) $(addprefix $(CHECK_DIR)/x_bad/,$(RTL)) \
+	  tb/xcheck/wru_tile_xcheck_tb.sv) > $(CHECK_DIR)/x_bad/x_rtl.log 2>&1; \
+	  status=$$?; grep -E "(X or Z|x check)" $(CHECK_DIR)/x_bad/x_rtl.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^bist_done X or Z in .*: FAIL$$" $(CHECK_DIR)/x_bad/x_rtl.log; then \
+	    echo "dropped reset not caught"; exit 1; fi
