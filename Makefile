@@ -162,7 +162,7 @@ $(BUILD)/wru_tile/wru_tile_ff.lib: $(BUILD)/wru_tile/abstract.hash
 # which is made again whenever the top's floorplan changes.
 power-sources: $(BUILD)/wru/2_floorplan.odb scripts/power_sources.tcl
 	SOURCES_DEF=$(BUILD)/wru/2_floorplan.def SOURCES_OUT=signoff/wru_sources.toml \
-	  BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BLOCK_LEFS="$(wru_BLOCK_LEFS)" \
+	  BUMP_PITCH=$(BUMP_PITCH) BLOCK_LEFS="$(wru_BLOCK_LEFS)" \
 	  $(call openroad_cmd,scripts/power_sources.tcl) > $(BUILD)/wru/power_sources.log 2>&1 \
 	  || { tail -20 $(BUILD)/wru/power_sources.log; exit 1; }
 .PHONY: power-sources
@@ -203,7 +203,7 @@ check-floorplan-bad: $(BUILD)/wru_tile/placed.def
 
 # Each level's netlist from its last layout stage must be proved equal to
 # its RTL.
-LAST_STAGE = 4_placed
+LAST_STAGE = 7_routed
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
@@ -215,6 +215,20 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(LAST_STAGE).odb
 ci:
 	scripts/ci.sh
 .PHONY: ci
+
+# routed levels: no router violation, no negative slack after extraction
+check-routed: check-routed-wru_tile check-routed-wru
+
+check-routed-%: $(BUILD)/%/8_final.odb
+	tclsh scripts/check_routed.tcl $* $(BUILD)/$*/7_routed.log $(BUILD)/$*/8_final.timing.txt
+
+# a route log with violations and a report with negative hold must fail
+check-routed-bad:
+	@mkdir -p $(BUILD)
+	tclsh scripts/check_routed.tcl bad tests/cases/routed_bad/route.log tests/cases/routed_bad/timing.txt \
+	  > $(BUILD)/check_routed_bad.log; status=$$?; cat $(BUILD)/check_routed_bad.log; \
+	  test $$status -eq 1 && grep -q "3 router violations, hold slack -2.5 ps" $(BUILD)/check_routed_bad.log
+.PHONY: check-routed check-routed-bad
 
 # own checks: scan shift, four-state reset, and across the levels
 include scripts/checks.mk

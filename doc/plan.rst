@@ -284,6 +284,34 @@ corner, which the read path (macro, bank select, capture flop) gains and the
 collar to macro setup path (about 600 ps of room) loses. Both corners' setup
 and hold are checked on the collar to macro and macro to capture paths.
 
+The flow builds the register tree first, with the SRAM clock pins taken off
+it, and then a tree of its own for the 16 SRAM clock pins from the clock port.
+Delay buffers then go ahead of the register tree's root, or ahead of the SRAM
+tree, until the latest SRAM clock pin leads the registers' mean latency by 90
+to 150 ps at the slow corner. The band is wider than the 80 ps derived above
+because each delay buffer moves the advance by about 20 ps, and the fast
+corner keeps a little over half of the slow corner's advance. The clock tree
+stage reports the advance at both corners.
+
+Clocks across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's own tree takes about 330 ps at the slow corner from its ``clk``
+pin to its registers, and each tile view carries that latency. The top's tree
+is built against those views, so it drives each tile pin early enough that the
+tile's registers land on the top's registers. Every path across a tile edge
+runs from a register to a register, through the spine stage on one side and
+the tile port register on the other, so the two levels' mean register latency
+must agree within about 30 ps at the slow corner, and the skew on any one such
+path must stay within 60 ps, which is the hold margin that the tile port
+registers' input buffers and the spine wire give at the fast corner.
+
+``reg_clk`` has its own small tree at the east end. Because its paths to and
+from the core domain are timed as synchronous, its root gets delay buffers
+until its registers' mean latency matches the core clock's, taken over the
+slow and the fast corner together, since the buffers and the tree's wires do
+not scale alike between corners.
+
 Bank read path
 ~~~~~~~~~~~~~~
 
@@ -433,6 +461,12 @@ top's cells). It holds in the functional mode and in the memory test mode, with
 every macro counted as active at 3.0 mW (256x128) or 1.0 mW (256x32). These
 macro figures are estimates on abstract models, so every drop figure that rests
 on them is an estimate too.
+
+The tile is fed at its M6 supply pins. The top is fed from the stacked die's
+supply bumps, on a 50 um grid over the whole unit with VDD and VSS in
+alternate columns, each over the nearest M9 strap of its rail.
+The sign-off configuration takes one feed point a bump, generated from the
+top's floorplan (``make power-sources``).
 
 Timing budgets
 --------------

@@ -13,5 +13,4 @@ MACRO_CLOCK_WINDOW = 60
 
 # supply bumps over the top, for its sign-off drop analysis (um)
 BUMP_PITCH = 50
-BUMP_PAD = 16
-CLOCK_BALANCE_DELAY = HB4xp67_ASAP7_75t_L
+CLOCK_BALANCE_DELAY = BUFx2_ASAP7_75t_L

@@ -57,17 +57,28 @@ start flow make flow THREADS=8
 start unit-tile tb/unit/run_tile.sh
 finish function-wru_tile function-wru unit-tile flow
 
-# checks of the placed levels
+# checks of the placed and routed levels
 start early-wru_tile signoff run signoff/wru_tile.toml --early build/flow/wru_tile/placed.def -j 3 --out "$out/early-wru_tile"
 start early-wru signoff run signoff/wru.toml --early build/flow/wru/placed.def -j 3 --out "$out/early-wru"
-start equiv-wru_tile make equiv-wru_tile THREADS=2
-start equiv-wru make equiv-wru THREADS=2
+start check-routed-wru_tile make check-routed-wru_tile
+start check-routed-wru make check-routed-wru
+start check-routed-bad make check-routed-bad
 start check-floorplan-wru_tile make check-floorplan-wru_tile
 start check-floorplan-wru make check-floorplan-wru
 start check-floorplan-bad make check-floorplan-bad
 start unit-engine tb/unit/run_engine.sh
 start unit-top tb/unit/run_top.sh
-finish check-floorplan-wru_tile check-floorplan-wru check-floorplan-bad unit-engine unit-top equiv-wru_tile early-wru_tile early-wru equiv-wru
+finish check-routed-wru_tile check-routed-wru check-routed-bad check-floorplan-wru_tile check-floorplan-wru \
+  check-floorplan-bad unit-engine unit-top early-wru_tile early-wru
+
+# equivalence and the own checks on the routed netlists
+start equiv-wru_tile make equiv-wru_tile THREADS=2
+start equiv-wru make equiv-wru THREADS=2
+start check-scan make check-scan check-scan-bad
+start check-x make check-x check-x-bad
+start check-levels make -j3 check-levels
+start check-levels-bad make -j3 check-levels-bad
+finish check-scan check-x check-levels check-levels-bad equiv-wru_tile equiv-wru
 
 echo "$missed listed misses"
 echo "$passed passed, $failed failed"

@@ -1,9 +1,10 @@
-include = "signoff/wru.limits.toml"
+include = ["signoff/wru.limits.toml", "signoff/wru_sources.toml"]
 design = "designs/wru.json"
 
 [files]
 synth = "build/flow/wru/synth.v"
-def = "build/flow/wru/placed.def"
+def = "build/flow/wru/final.def"
+gds = "build/flow/wru/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +35,7 @@ model = ["models/wru_sim_fault.sv", "models/fakeram7_256x32.sv"]
 [[macro]]
 name = "wru_tile"
 lef = "build/flow/wru_tile/wru_tile.lef"
+gds = "build/flow/wru_tile/final.gds"
 lib = { slow = "build/flow/wru_tile/wru_tile_ss.lib", typical = "build/flow/wru_tile/wru_tile_tt.lib", fast = "build/flow/wru_tile/wru_tile_ff.lib" }
 
 [[timing.port]]

@@ -3,7 +3,8 @@ design = "designs/wru_tile.json"
 
 [files]
 synth = "build/flow/wru_tile/synth.v"
-def = "build/flow/wru_tile/placed.def"
+def = "build/flow/wru_tile/final.def"
+gds = "build/flow/wru_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +47,8 @@ input_ns = [0.02, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["spill_down_resp*"]
+reason = "the spill port raises ERROR.spill_response on any response other than OKAY, so the tile takes the read-back data and leaves the response code that travels with it unread"
