@@ -92,8 +92,9 @@ if {[llength $macro_pins]} {
 # register clock balance
 # reg_clk is divided from the core clock outside the unit and its paths to
 # and from the core domain are timed as synchronous, so its tree is delayed
-# at its root until its registers' mean latency is within the skew limit of
-# the core clock's. The core tree is the longer one at the top, because the
+# at its root until its registers' mean latency matches the core clock's,
+# taken over the slow and the fast corner together, since the delay buffers
+# and the tree's wires do not scale alike between corners. The core tree is the longer one at the top, because the
 # tiles' own trees must start early enough to land on the top's registers.
 foreach clock [get_clocks -quiet reg_clk] {
   set name [get_name $clock]
@@ -103,7 +104,8 @@ foreach clock [get_clocks -quiet reg_clk] {
   while {$stages < 64} {
     estimate_parasitics -placement
     set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival $name ss]}]
-    if {$gap < $::env(CTS_MAX_SKEW) / 2.0} break
+    set fast_gap [expr {[mean_clock_arrival clk ff] - [mean_clock_arrival $name ff]}]
+    if {$gap + $fast_gap < 0} break
     incr stages
     set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_DELAY) -load_pins $stage \
       -buffer_name ${name}_balance -net_name ${name}_balance]
@@ -111,7 +113,7 @@ foreach clock [get_clocks -quiet reg_clk] {
     set stage [get_pins [$buffer getName]/A]
   }
   if {[llength $balance]} { set_dont_touch $balance }
-  puts [format "%s: %d balance stages, %.1f ps behind clk at ss" $name $stages $gap]
+  puts [format "%s: %d balance stages, %.1f ps behind clk at ss, %.1f ps at ff" $name $stages $gap $fast_gap]
 }
 detailed_placement
 

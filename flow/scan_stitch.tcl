@@ -5,13 +5,22 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set first_port $::env(SCAN_FIRST)
 
-set flops {}
+# Flops of the core clock come first and those of other clocks (reg_clk at
+# the top) last, so a chain crosses between clock trees at most once.
+set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $x $y $inst]
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+  set domain [expr {"clk" in $clocks || ![llength $clocks] ? "clk" : [lindex $clocks 0]}]
+  dict lappend domains $domain [list $x $y $inst]
 }
-set flops [lsort -integer -index 0 $flops]
+set flops [lsort -integer -index 0 [dict get $domains clk]]
+dict for {domain members} $domains {
+  if {$domain eq "clk"} continue
+  puts "scan: [llength $members] flops of $domain at the end of the last chains"
+  lappend flops {*}[lsort -integer -index 0 $members]
+}
 set length [expr {int(ceil(double([llength $flops]) / $chains))}]
 
 # chain order as stitched, one line a chain: port, length, flops from scan_in on
