@@ -101,3 +101,52 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
   }
 }
+
+# port register regions
+# The spill port's AXI4 registers, the first stage of each reset pipeline and
+# the clock muxes are held at the east edge about the spine centre, near their
+# pins, and the logic between them and the spine follows by wire length. Left
+# free, the placer drew the spill port halfway along the spine, and its port
+# inputs then spent about 180 ps in wire. Whole units held at either end fared
+# worse: their registers piled up on the region edge nearest the tiles, and
+# the distributor's issue loop, which spans its input registers and the
+# spine, grew longer than a cycle when its input registers were held west.
+set port_half 70.0
+
+proc port_region {block name xl xh yl yh} {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $xl] [ord::microns_to_dbu $yl] \
+    [ord::microns_to_dbu $xh] [ord::microns_to_dbu $yh]
+  return $region
+}
+
+set port_low [expr {$centre_y - $port_half}]
+set port_high [expr {$centre_y + $port_half}]
+set east_port [port_region $block east_port [expr {$width - 100.0}] $width $port_low $port_high]
+set east_edge [port_region $block east_edge [expr {$width - 40.0}] $width $port_low $port_high]
+
+# w_strobe alone drives every wstrb pin, so it stands right at the edge
+set spill_port_registers {aw_busy awvalid awid awaddr awlen ar_busy arvalid arid araddr arlen
+  w_busy wvalid wdata wlast w_held w_held_data w_held_strobe w_held_last
+  bready rready responses_ready b_valid b_id b_resp r_valid r_id r_data r_resp r_last
+  writes_outstanding reads_outstanding channel_rst_n drain_rst_n}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_spill_port.w_strobe*} $name]} {
+    $east_edge addInst $inst
+  } elseif {([regexp {^u_spill_port\.([a-z_]+)} $name -> register] && $register in $spill_port_registers)
+      || [regexp {^u_reset_[a-z]+\.stage_q\\?\[0\\?\]} $name]} {
+    $east_port addInst $inst
+  }
+}
+
+# the clock muxes are the cells that test_clk reaches
+foreach iterm [[$block findNet test_clk] getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    $east_port addInst $inst
+  }
+}
+foreach region [list $east_port $east_edge] {
+  puts "region [$region getName]: [llength [$region getRegionInsts]] instances"
+}

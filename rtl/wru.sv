@@ -377,18 +377,37 @@ module wru
   assign spill_arburst = 2'b01;
 
   // unit idle: nothing between the row input and the banks, the merger or the spill port
+  // The per-tile and per-unit terms are registered before they are combined.
+  // The distributor counts a beat as it is taken, so the flag still falls
+  // within three cycles of a row's acceptance. Credits are seen in the spine
+  // registers, not as the units raise them.
+  logic             column_busy;
   logic [TILES-1:0] tile_busy;
+  logic [TILES-1:0] tile_end_busy;
   logic             spine_busy;
+  logic             units_idle;
   logic             unit_idle;
 
   always_comb begin
-    spine_busy = core_beat.valid | middle_beat.valid | (|core_tile_forward);
+    column_busy = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      spine_busy = spine_busy | column_beat[c].valid;
+      column_busy = column_busy | column_beat[c].valid;
     end
-    for (int t = 0; t < TILES; t++) begin
-      tile_busy[t] = ~core_tile_control[t].idle | core_tile_control[t].merge_valid | core_tile_control[t].spill_up_valid
-                   | tile_control[t].merge_valid | tile_control[t].spill_up_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tile_busy <= '0;
+      tile_end_busy <= '0;
+      spine_busy <= 1'b0;
+      units_idle <= 1'b1;
+    end else begin
+      spine_busy <= core_beat.valid | middle_beat.valid | (|middle_tile_forward) | (|tile_forward) | column_busy;
+      for (int t = 0; t < TILES; t++) begin
+        tile_busy[t] <= ~core_tile_control[t].idle | core_tile_control[t].merge_valid | core_tile_control[t].spill_up_valid;
+        tile_end_busy[t] <= tile_control[t].merge_valid | tile_control[t].spill_up_valid;
+      end
+      units_idle <= distributor_idle & merger_empty & spill_idle;
     end
   end
 
@@ -396,7 +415,7 @@ module wru
     if (!core_rst_n) begin
       unit_idle <= 1'b1;
     end else begin
-      unit_idle <= distributor_idle & merger_empty & spill_idle & ~spine_busy & ~(|tile_busy);
+      unit_idle <= units_idle & ~spine_busy & ~(|tile_busy) & ~(|tile_end_busy);
     end
   end
 

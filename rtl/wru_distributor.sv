@@ -41,7 +41,8 @@ module wru_distributor
   output logic [CFG_W-1:0]                  dist_cfg
 );
 
-  localparam int BEAT_W = 2 * LANES + 1 + LANES * (ID_W + KEY_W + PAYLOAD_W) + CFG_W;
+  localparam int CONTROL_W = 2 * LANES + 1;
+  localparam int BEAT_W = CONTROL_W + LANES * (ID_W + KEY_W + PAYLOAD_W) + CFG_W;
   localparam int CREDIT_COUNT_W = $clog2(RING_SLOTS + 1);
   localparam int DESCRIPTOR_COUNT_W = $clog2(DESCRIPTORS + 1);
   localparam int ORDER_W = 2 * ENGINES;
@@ -49,29 +50,43 @@ module wru_distributor
   typedef logic [ENGINE_W-1:0] engine_t;
   typedef logic [ENGINES-1:0] engine_set_t;
 
-  // input register and skid register
-  logic              main_valid;
-  logic [BEAT_W-1:0] main_beat;
-  logic              skid_valid;
-  logic [BEAT_W-1:0] skid_beat;
-  logic              row_ready_q;
-  logic              push;
-  logic              pop;
-  logic [BEAT_W-1:0] row_beat;
+  // input buffer of two beats
+  // A free slot loads the input in every cycle, so neither row_valid nor the
+  // issue decision enables the wide beat registers. The head's valid and lane
+  // flags have registers of their own, away from the wide slot selects,
+  // because the lane decode starts from them.
+  logic                      main_valid;
+  logic [CONTROL_W-1:0]      main_control;
+  logic [BEAT_W-1:CONTROL_W] main_data;
+  logic [BEAT_W-1:0]         slot_beat [2];
+  logic [1:0]                slot_full;
+  logic [1:0]                slot_full_next;
+  logic                      write_slot;
+  logic                      read_slot;
+  logic                      read_slot_next;
+  logic                      row_ready_q;
+  logic                      push;
+  logic                      pop;
+  logic [BEAT_W-1:0]         row_beat;
 
   assign row_beat = {cfg_query, row_payload, row_key, row_id, row_end, row_start, row_mask};
   assign push = row_valid & row_ready_q;
   assign row_ready = row_ready_q;
+  assign main_data = slot_beat[read_slot][BEAT_W-1:CONTROL_W];
+  assign read_slot_next = read_slot ^ pop;
 
-  logic main_free;
-  logic main_valid_next;
-  logic skid_valid_next;
+  always_comb begin
+    slot_full_next = slot_full;
+    if (push) begin
+      slot_full_next[write_slot] = 1'b1;
+    end
+    if (pop) begin
+      slot_full_next[read_slot] = 1'b0;
+    end
+  end
+
   logic stream_open;
   logic stream_open_next;
-
-  assign main_free = ~main_valid | pop;
-  assign main_valid_next = main_free ? (skid_valid | push) : 1'b1;
-  assign skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
 
   // a group is open at the input after a beat with rows and no stream end
   always_comb begin
@@ -83,37 +98,51 @@ module wru_distributor
 
   // ready is registered, so it cannot look at the start flags of the beat it
   // takes. While a spill change is pending it stays low whenever no group is
-  // open at the input, because the next beat must then begin a new group.
+  // open at the input, because the next beat must then begin a new group. A
+  // beat taken while a change is pending counts as ending the group for one
+  // cycle, which keeps the row fields off the ready register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_full <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
       row_ready_q <= 1'b0;
       stream_open <= 1'b0;
     end else begin
-      main_valid <= main_valid_next;
-      skid_valid <= skid_valid_next;
-      row_ready_q <= ~skid_valid_next & ~hold & ~(spill_commit_pending & ~stream_open_next);
+      slot_full <= slot_full_next;
+      if (push) begin
+        write_slot <= ~write_slot;
+      end
+      read_slot <= read_slot_next;
+      main_valid <= slot_full_next[read_slot_next];
+      row_ready_q <= ~(&slot_full_next) & ~hold & ~(spill_commit_pending & (push | ~stream_open));
       stream_open <= stream_open_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_beat <= skid_valid ? skid_beat : row_beat;
+    for (int i = 0; i < 2; i++) begin
+      if (!slot_full[i]) begin
+        slot_beat[i] <= row_beat;
+      end
     end
-    if (push && !main_free) begin
-      skid_beat <= row_beat;
-    end
+    main_control <= slot_full[read_slot_next] ? slot_beat[read_slot_next][CONTROL_W-1:0] : row_beat[CONTROL_W-1:0];
   end
 
-  // accepted row count
+  // accepted row count, a cycle after the beat
+  logic             pushed;
+  logic [LANES-1:0] pushed_mask;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pushed <= 1'b0;
       rows_accepted <= '0;
     end else begin
-      rows_accepted <= push ? 3'($countones(row_mask)) : 3'd0;
+      pushed <= push;
+      rows_accepted <= pushed ? 3'($countones(pushed_mask)) : 3'd0;
     end
+    pushed_mask <= row_mask;
   end
 
   // fields of the waiting beat
@@ -125,7 +154,8 @@ module wru_distributor
   logic [LANES*PAYLOAD_W-1:0]   main_payload;
   logic [CFG_W-1:0]             main_cfg;
 
-  assign {main_cfg, main_payload, main_key, main_id, main_end, main_start, main_mask} = main_beat;
+  assign {main_cfg, main_payload, main_key, main_id} = main_data;
+  assign {main_end, main_start, main_mask} = main_control;
 
   // distributor state
   logic [LANES-1:0]             taken;
@@ -137,7 +167,10 @@ module wru_distributor
   logic [CREDIT_COUNT_W-1:0]    credit [ENGINES];
   logic [2:0]                   in_flight [ENGINES];
   logic [CREDIT_COUNT_W-1:0]    credit_net [ENGINES];
+  logic [CREDIT_COUNT_W-1:0]    credit_next [ENGINES];
   logic [DESCRIPTOR_COUNT_W-1:0] descriptors [ENGINES];
+  logic [DESCRIPTOR_COUNT_W-1:0] descriptors_returned [ENGINES];
+  engine_set_t                  descriptor_left;
   engine_set_t                  held;
   engine_t                      candidate [LANES];
   engine_set_t                  candidate_onehot [LANES];
@@ -200,6 +233,7 @@ module wru_distributor
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       credit_net[e] = credit[e] - CREDIT_COUNT_W'(in_flight[e]);
+      credit_next[e] = credit_net[e] + CREDIT_COUNT_W'(credit_return[CREDIT_W*e +: CREDIT_W]);
     end
   end
 
@@ -298,6 +332,8 @@ module wru_distributor
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
+      descriptors_returned[e] = descriptors[e] + DESCRIPTOR_COUNT_W'(group_done[e]);
+      descriptor_left[e] = assigned[e] ? (descriptors_returned[e] != DESCRIPTOR_COUNT_W'(1)) : (descriptors_returned[e] != '0);
       if (spill_mark && open_onehot[e]) begin
         held_next[e] = 1'b1;
       end else if (descriptors[e] == DESCRIPTOR_COUNT_W'(DESCRIPTORS)) begin
@@ -320,9 +356,9 @@ module wru_distributor
       held <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        credit[e] <= credit_net[e] + CREDIT_COUNT_W'(credit_return[CREDIT_W*e +: CREDIT_W]);
+        credit[e] <= credit_next[e];
         in_flight[e] <= rows_sent[e];
-        descriptors[e] <= descriptors[e] - DESCRIPTOR_COUNT_W'(assigned[e]) + DESCRIPTOR_COUNT_W'(group_done[e]);
+        descriptors[e] <= descriptors_returned[e] - DESCRIPTOR_COUNT_W'(assigned[e]);
       end
       held <= held_next;
     end
@@ -368,6 +404,7 @@ module wru_distributor
   end
 
   // engines free to take a new group, in round-robin order from search_from
+  engine_set_t     free_q;
   engine_set_t     eligible;
   engine_set_t     listed;
   logic [ORDER_W-1:0] order;
@@ -381,10 +418,8 @@ module wru_distributor
     for (int k = 0; k < LANES; k++) begin
       listed = listed | candidate_onehot[k];
     end
-    // a new group needs room for a full beat on top of up to a beat in
-    // flight, so this check can use the credit before those rows are taken off
     for (int e = 0; e < ENGINES; e++) begin
-      eligible[e] = (descriptors[e] != '0) & (credit[e] >= CREDIT_COUNT_W'(2 * LANES)) & ~held[e] & ~open_onehot[e] & ~listed[e];
+      eligible[e] = free_q[e] & ~open_onehot[e] & ~listed[e];
     end
     for (int e = 0; e < ENGINES; e++) begin
       order[e] = eligible[e] & (engine_t'(e) >= search_from);
@@ -412,6 +447,22 @@ module wru_distributor
     found_count = 3'd0;
     for (int k = 0; k < LANES; k++) begin
       found_count = found_count + 3'(|found_onehot[k]);
+    end
+  end
+
+  // The descriptor, credit and hold checks are registered from the counts
+  // that follow this cycle's assignments and returns, so an engine that takes
+  // a group can be found again in the next cycle. The assignment only selects
+  // between two compares of the descriptor count, which keeps it off the adder.
+  // A new group needs room for a full beat on top of up to a beat in flight, so
+  // the credit is checked before those rows are taken off.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        free_q[e] <= descriptor_left[e] & (credit_next[e] >= CREDIT_COUNT_W'(2 * LANES)) & ~held_next[e];
+      end
     end
   end
 
@@ -469,7 +520,7 @@ module wru_distributor
       idle <= 1'b1;
       any_held <= 1'b0;
     end else begin
-      idle <= ~main_valid & ~skid_valid & ~dist_valid & all_free;
+      idle <= ~(|slot_full) & ~push & ~dist_valid & all_free;
       any_held <= |held_next;
     end
   end

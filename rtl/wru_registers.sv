@@ -483,15 +483,35 @@ module wru_registers
   end
 
   // errors and counters
-  logic [5:0] drop_total;
-  logic [5:0] drop_sum;
-  logic       overflow_seen;
-  logic       response_error_seen;
+  // The per-engine flags and the row counts come from both ends of the spine,
+  // so they are registered here before they are summed.
+  logic [ENGINES*CREDIT_W-1:0] drop_rows_q;
+  logic [ENGINES-1:0]          overflow_q;
+  logic [2:0]                  rows_accepted_q;
+  logic [2:0]                  results_accepted_q;
+  logic [5:0]                  drop_total;
+  logic [5:0]                  drop_sum;
+  logic                        overflow_seen;
+  logic                        response_error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_rows_q <= '0;
+      overflow_q <= '0;
+      rows_accepted_q <= '0;
+      results_accepted_q <= '0;
+    end else begin
+      drop_rows_q <= drop_rows;
+      overflow_q <= overflow;
+      rows_accepted_q <= rows_accepted;
+      results_accepted_q <= results_accepted;
+    end
+  end
 
   always_comb begin
     drop_total = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      drop_total = drop_total + 6'(drop_rows[CREDIT_W*e +: CREDIT_W]);
+      drop_total = drop_total + 6'(drop_rows_q[CREDIT_W*e +: CREDIT_W]);
     end
   end
 
@@ -502,7 +522,7 @@ module wru_registers
       response_error_seen <= 1'b0;
     end else begin
       drop_sum <= drop_total;
-      overflow_seen <= |overflow;
+      overflow_seen <= |overflow_q;
       response_error_seen <= response_error;
     end
   end
@@ -521,8 +541,8 @@ module wru_registers
       end else begin
         dropped_rows <= dropped_rows + 32'(drop_sum);
       end
-      rows_in <= rows_in + 32'(rows_accepted);
-      results_out <= results_out + 32'(results_accepted);
+      rows_in <= rows_in + 32'(rows_accepted_q);
+      results_out <= results_out + 32'(results_accepted_q);
     end
   end
 

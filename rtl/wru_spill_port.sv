@@ -62,15 +62,17 @@ module wru_spill_port
   typedef logic [TILE_INDEX_W-1:0] tile_index_t;
 
   logic drain_rst_n;
+  logic channel_rst_n;
   logic buffers_clear;
   logic drain_mode;
 
-  // core reset registered at the east edge
+  // both resets registered at the east edge
   always_ff @(posedge clk) begin
     drain_rst_n <= rst_n;
+    channel_rst_n <= aresetn;
   end
 
-  assign buffers_clear = ~aresetn | ~drain_rst_n | drain_mode;
+  assign buffers_clear = ~channel_rst_n | ~drain_rst_n | drain_mode;
 
   // beat buffers, one per tile
   logic [1:0]              slot_kind [TILES][SLOTS];
@@ -144,13 +146,14 @@ module wru_spill_port
   logic                     b_delivered;
 
   // address arbitration. The valids have internal copies (the busy flags), so
-  // the port flops drive the pins alone.
+  // the port flops drive the pins alone. An address is issued only into an
+  // empty port register, which keeps awready and arready off the arbitration.
+  // A skid register would be faster but could show an address issued before
+  // a core reset long after the drain has begun.
   logic        aw_busy;
   logic        ar_busy;
   logic        w_busy;
   logic        address_allowed;
-  logic        aw_free;
-  logic        ar_free;
   tile_index_t aw_turn;
   tile_index_t ar_turn;
   tile_set_t   aw_pick;
@@ -162,8 +165,6 @@ module wru_spill_port
   logic        order_full;
 
   assign address_allowed = drain_rst_n & ~drain_mode;
-  assign aw_free = ~aw_busy | awready;
-  assign ar_free = ~ar_busy | arready;
 
   always_comb begin
     aw_pick = '0;
@@ -186,12 +187,12 @@ module wru_spill_port
         ar_tile = tile_index_t'(t);
       end
     end
-    aw_issue = address_allowed & aw_free & (|aw_pick) & ~order_full & (writes_open != WRITE_COUNT_W'(WRITES_MAX));
-    ar_issue = address_allowed & ar_free & (|ar_pick);
+    aw_issue = address_allowed & ~aw_busy & (|aw_pick) & ~order_full & (writes_open != WRITE_COUNT_W'(WRITES_MAX));
+    ar_issue = address_allowed & ~ar_busy & (|ar_pick);
   end
 
   always_ff @(posedge clk) begin
-    if (!aresetn) begin
+    if (!channel_rst_n) begin
       awvalid <= 1'b0;
       arvalid <= 1'b0;
       aw_busy <= 1'b0;
@@ -219,7 +220,7 @@ module wru_spill_port
   end
 
   always_ff @(posedge clk) begin
-    if (!aresetn) begin
+    if (!channel_rst_n) begin
       awid <= '0;
       awaddr <= '0;
       awlen <= '0;
@@ -247,18 +248,31 @@ module wru_spill_port
   logic [WRITE_ORDER_W-1:0] order_read;
   logic [WRITE_COUNT_W-1:0] order_count;
   logic [SPILL_LEN_W-1:0] beat_count;
-  logic                   w_free;
   logic                   w_issue;
   logic                   w_last;
   tile_index_t            w_tile;
 
   assign order_full = order_count == WRITE_COUNT_W'(WRITES_MAX);
-  assign w_free = ~w_busy | wready;
   assign w_tile = order_tile[order_read];
   assign w_last = beat_count == order_len[order_read];
 
+  // W skid register
+  // The strobes are all ones or all zeros, so one register drives every
+  // wstrb pin, which keeps wready's load down.
+  logic                    w_strobe;
+  logic                    w_held;
+  logic [SPILL_DATA_W-1:0] w_held_data;
+  logic                    w_held_strobe;
+  logic                    w_held_last;
+  logic [SPILL_DATA_W-1:0] w_next_data;
+  logic                    w_take;
+
   // while draining, open bursts are finished with empty strobes and no buffer is read
-  assign w_issue = w_free & (order_count != '0) & (drain_mode | ~drain_rst_n | head_write_data[w_tile]);
+  assign w_issue = ~w_held & (order_count != '0) & (drain_mode | ~drain_rst_n | head_write_data[w_tile]);
+  assign w_next_data = address_allowed ? head_payload[w_tile] : '0;
+
+  // wready only loads the port register from the skid or the issue
+  assign w_take = ~w_busy | wready;
 
   always_ff @(posedge clk) begin
     if (aw_issue) begin
@@ -268,13 +282,11 @@ module wru_spill_port
   end
 
   always_ff @(posedge clk) begin
-    if (!aresetn) begin
+    if (!channel_rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
       beat_count <= '0;
-      wvalid <= 1'b0;
-      w_busy <= 1'b0;
     end else begin
       if (aw_issue) begin
         order_write <= order_write + WRITE_ORDER_W'(1);
@@ -286,37 +298,75 @@ module wru_spill_port
         beat_count <= beat_count + SPILL_LEN_W'(1);
       end
       order_count <= order_count + WRITE_COUNT_W'(aw_issue) - WRITE_COUNT_W'(w_issue & w_last);
-      if (w_issue) begin
-        wvalid <= 1'b1;
-        w_busy <= 1'b1;
-      end else if (wready) begin
-        wvalid <= 1'b0;
-        w_busy <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w_issue) begin
-      wdata <= address_allowed ? head_payload[w_tile] : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!aresetn) begin
-      wstrb <= '0;
+    if (!channel_rst_n) begin
+      wvalid <= 1'b0;
+      w_busy <= 1'b0;
+      w_held <= 1'b0;
+      w_strobe <= 1'b0;
       wlast <= 1'b0;
-    end else if (w_issue) begin
-      wstrb <= address_allowed ? '1 : '0;
-      wlast <= w_last;
+    end else begin
+      if (w_take) begin
+        wvalid <= w_held | w_issue;
+        w_busy <= w_held | w_issue;
+        w_strobe <= w_held ? w_held_strobe : address_allowed;
+        wlast <= w_held ? w_held_last : w_last;
+      end
+      w_held <= ~w_take & (w_held | w_issue);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (w_take) begin
+      wdata <= w_held ? w_held_data : w_next_data;
+    end
+    if (!w_held) begin
+      w_held_data <= w_next_data;
+      w_held_strobe <= address_allowed;
+      w_held_last <= w_last;
+    end
+  end
+
+  assign wstrb = {(SPILL_DATA_W/8){w_strobe}};
 
   always_comb begin
     pop = '0;
     for (int t = 0; t < TILES; t++) begin
       pop[t] = (aw_issue & aw_pick[t]) | (ar_issue & ar_pick[t]) | (w_issue & address_allowed & (w_tile == tile_index_t'(t)));
     end
+  end
+
+  // response channels registered at the pins, which the always-high ready allows
+  logic                    responses_ready;
+  logic                    b_valid;
+  logic [ENGINE_W-1:0]     b_id;
+  logic [1:0]              b_resp;
+  logic                    r_valid;
+  logic [ENGINE_W-1:0]     r_id;
+  logic [SPILL_DATA_W-1:0] r_data;
+  logic [1:0]              r_resp;
+  logic                    r_last;
+
+  always_ff @(posedge clk) begin
+    if (!channel_rst_n) begin
+      b_valid <= 1'b0;
+      r_valid <= 1'b0;
+    end else begin
+      b_valid <= bvalid & responses_ready;
+      r_valid <= rvalid & responses_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id <= bid;
+    b_resp <= bresp;
+    r_id <= rid;
+    r_data <= rdata;
+    r_resp <= rresp;
+    r_last <= rlast;
   end
 
   // responses
@@ -326,22 +376,19 @@ module wru_spill_port
   logic [WRITE_ORDER_W-1:0] b_write;
   logic [WRITE_ORDER_W-1:0] b_read;
 
-  // internal copy of the ready flops, as for the valids
-  logic responses_ready;
-
-  assign b_taken = bvalid & responses_ready;
-  assign r_taken = rvalid & responses_ready;
+  assign b_taken = b_valid;
+  assign r_taken = r_valid;
   assign b_delivered = b_queue_valid[b_read] & ~r_taken;
 
   always_ff @(posedge clk) begin
     if (b_taken) begin
-      b_queue_id[b_write] <= bid;
-      b_queue_resp[b_write] <= bresp;
+      b_queue_id[b_write] <= b_id;
+      b_queue_resp[b_write] <= b_resp;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!aresetn) begin
+    if (!channel_rst_n) begin
       bready <= 1'b0;
       rready <= 1'b0;
       responses_ready <= 1'b0;
@@ -352,13 +399,13 @@ module wru_spill_port
       rready <= 1'b1;
       responses_ready <= 1'b1;
       writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(aw_busy & awready) - WRITE_COUNT_W'(b_taken);
-      reads_outstanding <= reads_outstanding + READ_COUNT_W'(ar_busy & arready) - READ_COUNT_W'(r_taken & rlast);
+      reads_outstanding <= reads_outstanding + READ_COUNT_W'(ar_busy & arready) - READ_COUNT_W'(r_taken & r_last);
     end
   end
 
   // responses that arrive while draining are counted and dropped
   always_ff @(posedge clk) begin
-    if (!aresetn || !address_allowed) begin
+    if (!channel_rst_n || !address_allowed) begin
       b_write <= '0;
       b_read <= '0;
       for (int i = 0; i < WRITES_MAX; i++) begin
@@ -380,22 +427,22 @@ module wru_spill_port
 
       down_valid <= '0;
       if (r_taken) begin
-        down_valid <= tile_set_t'(1) << (rid / ENGINE_W'(ENGINES_PER_TILE));
+        down_valid <= tile_set_t'(1) << (r_id / ENGINE_W'(ENGINES_PER_TILE));
       end else if (b_delivered) begin
         down_valid <= tile_set_t'(1) << (b_queue_id[b_read] / ENGINE_W'(ENGINES_PER_TILE));
       end
 
-      response_error <= (b_taken & (bresp != 2'b00)) | (r_taken & (rresp != 2'b00));
+      response_error <= (b_taken & (b_resp != 2'b00)) | (r_taken & (r_resp != 2'b00));
     end
   end
 
   always_ff @(posedge clk) begin
     if (r_taken) begin
       down_kind <= SPILL_DOWN_READ_DATA;
-      down_engine <= rid;
-      down_data <= rdata;
-      down_last <= rlast;
-      down_resp <= rresp;
+      down_engine <= r_id;
+      down_data <= r_data;
+      down_last <= r_last;
+      down_resp <= r_resp;
     end else begin
       down_kind <= SPILL_DOWN_WRITE_RESP;
       down_engine <= b_queue_id[b_read];
@@ -415,10 +462,10 @@ module wru_spill_port
     end
   end
 
-  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
+  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & ~w_held & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
 
   always_ff @(posedge clk) begin
-    if (!aresetn) begin
+    if (!channel_rst_n) begin
       drain_mode <= ~drain_rst_n;
       idle <= 1'b1;
     end else begin

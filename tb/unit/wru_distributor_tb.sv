@@ -349,6 +349,16 @@ module wru_distributor_tb;
   int start_cycle;
   int start_rows;
 
+  // the full rate less a few cycles to fill the pipeline
+  localparam int RATE_MIN = 3950;
+
+  task automatic check_rate(string name);
+    int rate;
+    rate = (rows_out - start_rows) * 1000 / (cycle - start_cycle);
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rate);
+    if (rate < RATE_MIN) fail($sformatf("%s ran at %0d rows per 1,000 cycles, below %0d", name, rate, RATE_MIN));
+  endtask
+
   initial begin
     void'($value$plusargs("emit_latency=%d", emit_latency));
     row_valid = 1'b0;
@@ -369,7 +379,7 @@ module wru_distributor_tb;
     start_rows = rows_out;
     report_stalls("reset");
     send_stream(100);
-    $display("FIGURE one_row_groups_rows_per_kcycle %0d", (rows_out - start_rows) * 1000 / (cycle - start_cycle));
+    check_rate("one_row_groups");
     report_stalls("one_row_groups");
     wait_drained();
 
@@ -377,7 +387,7 @@ module wru_distributor_tb;
     start_cycle = cycle;
     start_rows = rows_out;
     send_stream(100);
-    $display("FIGURE eight_row_groups_rows_per_kcycle %0d", (rows_out - start_rows) * 1000 / (cycle - start_cycle));
+    check_rate("eight_row_groups");
     report_stalls("eight_row_groups");
     wait_drained();
 
