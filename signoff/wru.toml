@@ -61,3 +61,18 @@ input_ns = [0.02, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[coverage.exclude]]
+module = "wru_engine_spill"
+text = ["spill_shift > SPILL_SHIFT_W'(SPILL_SHIFT_MAX)"]
+reason = "the register block clamps the active shift to 12 to 30 before it reaches the tiles, so the engine's own upper clamp never acts"
+
+[[coverage.exclude]]
+module = "wru_ratio"
+text = ["((group_rows == POS_W'(1)) ? 32'd1 : group_rows - 32'd1)"]
+reason = "a one-row group always carries the single flag, written from the same row count, and skips the divider, so the one-row divisor is never loaded"
+
+[[coverage.exclude]]
+module = "wru_registers"
+text = ["dropped_rows > 32'hFFFF_FFFF - 32'(drop_sum)"]
+reason = "DROPPED_ROWS saturates only after 2^32 dropped rows, about 10^9 cycles of overflowing groups, and the counter has no write path to preload it"

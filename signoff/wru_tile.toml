@@ -52,3 +52,13 @@ load_ff = 4
 what = "unread_input"
 names = ["spill_down_resp*"]
 reason = "the spill port raises ERROR.spill_response on any response other than OKAY, so the tile takes the read-back data and leaves the response code that travels with it unread"
+
+[[coverage.exclude]]
+module = "wru_engine_spill"
+text = ["spill_shift > SPILL_SHIFT_W'(SPILL_SHIFT_MAX)"]
+reason = "the register block clamps the active shift to 12 to 30 before it reaches the tiles, so the engine's own upper clamp never acts"
+
+[[coverage.exclude]]
+module = "wru_ratio"
+text = ["((group_rows == POS_W'(1)) ? 32'd1 : group_rows - 32'd1)"]
+reason = "a one-row group always carries the single flag, written from the same row count, and skips the divider, so the one-row divisor is never loaded"

@@ -283,6 +283,9 @@ module wru_scoreboard
   endfunction
 
   // row input, results and spill writes
+  // Outputs are judged only once the first core reset has acted, since a
+  // gate-level run starts from random or all-ones state.
+  bit reset_acted = 0;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -302,6 +305,8 @@ module wru_scoreboard
         spill_beat = 0;
       end
       low_cycles++;
+      if (low_cycles >= GRACE)
+        reset_acted = 1;
       if (low_cycles >= GRACE) begin
         assert (!row_ready) else fail("row_ready high in core reset");
         assert (!res_valid) else fail("res_valid high in core reset");
@@ -326,7 +331,7 @@ module wru_scoreboard
       end
     end
 
-    if (res_valid && res_ready) begin
+    if (reset_acted && res_valid && res_ready) begin
       assert (res_mask inside {4'b0001, 4'b0011, 4'b0111, 4'b1111})
         else fail($sformatf("res_mask %b not packed from lane 0", res_mask));
       for (int lane = 0; lane < 4; lane++) begin
@@ -338,9 +343,9 @@ module wru_scoreboard
       end
     end
 
-    if (spill_awvalid && spill_awready)
+    if (reset_acted && spill_awvalid && spill_awready)
       spill_bursts.push_back('{id: spill_awid, address: spill_awaddr, beats: int'(spill_awlen) + 1});
-    if (spill_wvalid && spill_wready && spill_bursts.size() > 0) begin
+    if (reset_acted && spill_wvalid && spill_wready && spill_bursts.size() > 0) begin
       automatic logic [39:0] address = spill_bursts[0].address + 40'(32 * spill_beat);
       if (spill_wstrb == '1) begin
         check_record(spill_bursts[0].id, address, spill_wdata[127:0]);

@@ -1287,6 +1287,16 @@ module wru_tb;
     res_ready_percent = 80;
     add_traffic(30, 1, 100, 0, 1);
     wait_idle();
+
+    // Three-row groups behind a held output use up the eight descriptors of every
+    // engine, so beats that continue a group and start others find too few engines.
+    res_ready_percent = 100;
+    res_hold_until = cycle + 2500;
+    for (int g = 0; g < 160; g++)
+      make_group(3, 30);
+    pack_full();
+    end_stream();
+    wait_idle();
     check_counters();
   endtask
 
@@ -1326,6 +1336,16 @@ module wru_tb;
       fail($sformatf("fabric gave %0d error responses", u_fabric.error_responses));
     csr_expect(REG_ERROR, 32'h2, 32'h3, "ERROR after a response error");
     csr_expect(REG_DROPPED_ROWS, 32'd1500, '1, "DROPPED_ROWS after a response error");
+
+    // a shift above 30 reads back as written and places regions as 30
+    commit_spill(40'h00_4000_0000, 5'd31);
+    wait_spill_applied(2000);
+    csr_expect(REG_ACTIVE + 12'h1C, 32'd31, 32'h1F, "ACTIVE spill shift of 31");
+    make_group(1100, 30);
+    pack_all(4, 1);
+    wait_spill_start(5000);
+    wait_idle();
+    csr_expect(REG_DROPPED_ROWS, 32'd1500, '1, "DROPPED_ROWS after a spill at shift 31");
     check_counters();
   endtask
 
@@ -1342,6 +1362,21 @@ module wru_tb;
     logic [31:0] masks[8] = '{32'h3, 32'hFFFF, 32'hFFFF, '1, '1, 32'hFFFF_FFE0, 32'hFF, 32'h1F};
     logic [31:0] resets[8] = '{0, 1, 0, 0, 0, 0, 0, 20};
     logic [31:0] written[8];
+    logic [6:0] held;
+
+    // Test mode with test_clk held low stops both domains. It is switched while
+    // clk and reg_clk are low, so the clock muxes make no edge.
+    @(negedge clk iff !reg_clk);
+    test_mode = 1;
+    held = {row_ready, res_valid, csr_awready, csr_wready, csr_arready, spill_awvalid, spill_arvalid};
+    repeat (12) begin
+      @(posedge clk);
+      if ({row_ready, res_valid, csr_awready, csr_wready, csr_arready, spill_awvalid, spill_arvalid} !== held)
+        fail("outputs moved while the clocks were stopped in test mode");
+    end
+    @(negedge clk iff !reg_clk);
+    test_mode = 0;
+    repeat (4) @(posedge clk);
 
     // reset values
     csr_expect(REG_ID, 32'h5752_0206, '1, "ID");
