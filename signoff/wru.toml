@@ -1,10 +1,14 @@
 include = ["signoff/wru.limits.toml", "signoff/wru_sources.toml"]
 design = "designs/wru.json"
 
+# the flow's build folder, which another flow run may take with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/wru/synth.v"
-def = "build/flow/wru/final.def"
-gds = "build/flow/wru/final.gds"
+synth = "$build/wru/synth.v"
+def = "$build/wru/final.def"
+gds = "$build/wru/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +38,9 @@ model = ["models/wru_sim_fault.sv", "models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "wru_tile"
-lef = "build/flow/wru_tile/wru_tile.lef"
-gds = "build/flow/wru_tile/final.gds"
-lib = { slow = "build/flow/wru_tile/wru_tile_ss.lib", typical = "build/flow/wru_tile/wru_tile_tt.lib", fast = "build/flow/wru_tile/wru_tile_ff.lib" }
+lef = "$build/wru_tile/wru_tile.lef"
+gds = "$build/wru_tile/final.gds"
+lib = { slow = "$build/wru_tile/wru_tile_ss.lib", typical = "$build/wru_tile/wru_tile_tt.lib", fast = "$build/wru_tile/wru_tile_ff.lib" }
 
 [[timing.port]]
 name = "csr_*"

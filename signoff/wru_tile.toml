@@ -1,10 +1,14 @@
 include = "signoff/wru_tile.limits.toml"
 design = "designs/wru_tile.json"
 
+# the flow's build folder, which another flow run may take with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/wru_tile/synth.v"
-def = "build/flow/wru_tile/final.def"
-gds = "build/flow/wru_tile/final.gds"
+synth = "$build/wru_tile/synth.v"
+def = "$build/wru_tile/final.def"
+gds = "$build/wru_tile/final.gds"
 
 [[mode]]
 name = "func"
