@@ -154,9 +154,12 @@ Credits and descriptors
 Flow control to the engines is by credit, so no ready signal crosses the die in
 one cycle. Each engine has 1,024 ring credits, one per slot, and 8 descriptors.
 Each tile has 6 result credits towards the merger and 4 spill beat credits
-towards the spill port. Both loops take 8 cycles (send, three spine and port
-registers back, the pop, three forward), so a tile delivers ``6 / 8 = 0.75``
-results a cycle and the six tiles 4.5, against the 4 of the output.
+towards the spill port. The result loop takes 6 cycles: three registers to the
+merger (tile port and two spine stages), which can pop a result in the cycle it
+arrives, and three back, where the tile grants against the returning credit in
+the same cycle. A tile therefore sends ``6 / 6 = 1`` result a cycle, the rate of
+its lane, and any four busy tiles fill the output. The spill loop takes 8 cycles
+(send, three registers back, the pop, three forward).
 A slot is freed once its row has been read for the last time (as its own row
 and as the LEAD and LAG row of later rows), and a descriptor once the group's
 last row has been emitted.

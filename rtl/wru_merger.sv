@@ -66,8 +66,18 @@ module wru_merger
   end
 
   // the credit leaves in the cycle of the pop and is registered by the spine,
-  // which keeps the credit loop at eight cycles
+  // which keeps the credit loop at six cycles
   assign merge_credit = pop;
+
+  // An empty lane passes an arriving result straight to the beat, which saves
+  // the credit a cycle. Its slot is still written, and the pointers step past it.
+  logic [RESULT_W-1:0] head [TILES];
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      head[t] = (occupancy[t] == '0) ? merge_data[RESULT_W*t +: RESULT_W] : slot[t][read_pointer[t]];
+    end
+  end
 
   // pick up to four tiles in round-robin order, one result each
   logic [$clog2(TILES)-1:0] turn;
@@ -82,7 +92,7 @@ module wru_merger
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      waiting[t] = occupancy[t] != '0;
+      waiting[t] = (occupancy[t] != '0) | merge_valid[t];
       order[t] = waiting[t] & (t >= int'(turn));
       order[t + TILES] = waiting[t] & (t < int'(turn));
     end
@@ -103,7 +113,7 @@ module wru_merger
       beat_mask[k] = |pick[k];
       for (int t = 0; t < TILES; t++) begin
         if (pick[k][t]) begin
-          beat_data[RESULT_W*k +: RESULT_W] = slot[t][read_pointer[t]];
+          beat_data[RESULT_W*k +: RESULT_W] = head[t];
         end
       end
       if (queue_ready) begin

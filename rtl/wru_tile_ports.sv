@@ -202,9 +202,10 @@ module wru_tile_ports
   logic [ENGINES_PER_TILE-1:0]   merge_grant;
   logic                          merge_send;
 
+  // a credit is spent in the cycle it arrives, before the count takes it
   always_comb begin
     merge_grant = '0;
-    if (merge_credits_q != '0) begin
+    if (merge_credits_q != '0 || merge_credit_q) begin
       if (engine_res_valid[0] && (!engine_res_valid[1] || !merge_priority_q)) begin
         merge_grant[0] = 1'b1;
       end else if (engine_res_valid[1]) begin
