@@ -18,10 +18,10 @@ module wru_divider
   output logic                busy
 );
 
-  // Twelve serial units, each taking one quotient bit a cycle for 32 cycles,
-  // are issued and read in turn, so quotients leave in issue order. Twelve
-  // units give one quotient in about three cycles, the rate of a group whose
-  // rows all differ.
+  // Twelve serial units, each taking two quotient bits a cycle for 16
+  // cycles, are issued and read in turn, so quotients leave in issue order.
+  // Twelve units give three quotients in four cycles, enough for a long group
+  // whose rows are mostly distinct to leave at close to one row a cycle.
   localparam int UNITS = 12;
   localparam int UNIT_W = $clog2(UNITS);
 
@@ -30,9 +30,34 @@ module wru_divider
   // in 24.
   localparam int DIVISOR_W = SPILL_SHIFT_MAX - 5;
   localparam int REMAINDER_W = DIVISOR_W - 1;
-  localparam int LOW_W = 9;
-  localparam int MID_W = 8;
-  localparam int HIGH_W = DIVISOR_W - LOW_W - MID_W;
+  localparam int TRIAL_W = DIVISOR_W + 1;
+  localparam int BLOCK_W = 4;
+  localparam int BLOCKS = (TRIAL_W + BLOCK_W - 1) / BLOCK_W;
+  localparam int WIDE_W = BLOCKS * BLOCK_W;
+
+  // trial subtraction in carry-select blocks to keep the borrow chain short;
+  // the top bit is the borrow
+  function automatic logic [WIDE_W:0] difference(input logic [TRIAL_W-1:0] minuend,
+                                                 input logic [TRIAL_W-1:0] subtrahend);
+    logic [WIDE_W-1:0]         wide_minuend;
+    logic [WIDE_W-1:0]         wide_subtrahend;
+    logic [WIDE_W-1:0]         result;
+    logic [BLOCK_W:0]          plain;
+    logic [BLOCK_W:0]          borrowed;
+    logic [BLOCK_W:0]          block;
+    logic                      borrow;
+    wide_minuend = WIDE_W'(minuend);
+    wide_subtrahend = WIDE_W'(subtrahend);
+    borrow = 1'b0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      plain = {1'b0, wide_minuend[k*BLOCK_W +: BLOCK_W]} - {1'b0, wide_subtrahend[k*BLOCK_W +: BLOCK_W]};
+      borrowed = {1'b0, wide_minuend[k*BLOCK_W +: BLOCK_W]} + {1'b1, ~wide_subtrahend[k*BLOCK_W +: BLOCK_W]};
+      block = borrow ? borrowed : plain;
+      result[k*BLOCK_W +: BLOCK_W] = block[BLOCK_W-1:0];
+      borrow = block[BLOCK_W];
+    end
+    return {borrow, result};
+  endfunction
 
   logic [UNIT_W-1:0]       issue_unit;
   logic [UNIT_W-1:0]       pop_unit;
@@ -78,32 +103,44 @@ module wru_divider
     logic                    load;
     logic                    step_clk;
     logic                    divisor_clk;
-    logic [4:0]              count;
+    logic [3:0]              count;
     logic [DIVISOR_W-1:0]    divisor;
+    logic [TRIAL_W-1:0]      divisor_triple;
     logic [REMAINDER_W-1:0]  partial;
     logic [31:0]             shift;
-    logic [DIVISOR_W-1:0]    trial;
-    logic [LOW_W:0]          low;
-    logic [MID_W:0]          mid_plain;
-    logic [MID_W:0]          mid_borrow;
-    logic [HIGH_W:0]         high_plain;
-    logic [HIGH_W:0]         high_borrow;
-    logic [MID_W:0]          mid;
-    logic [HIGH_W:0]         high;
+    logic [TRIAL_W-1:0]      trial;
+    logic [WIDE_W:0]         less_one;
+    logic [WIDE_W:0]         less_two;
+    logic [WIDE_W:0]         less_three;
+    logic                    choose_three;
+    logic                    choose_two;
+    logic                    choose_one;
+    logic                    choose_none;
+    logic [1:0]              digit;
+    logic [REMAINDER_W-1:0]  rest;
 
     assign load = issue & (issue_unit == UNIT_W'(u));
-    assign finishing[u] = running[u] & (count == 5'd0);
+    assign finishing[u] = running[u] & (count == 4'd0);
 
-    // restoring step, with the trial subtraction split in three carry-select
-    // blocks to keep the borrow chain short
-    assign trial = {partial, shift[31]};
-    assign low = {1'b0, trial[LOW_W-1:0]} - {1'b0, divisor[LOW_W-1:0]};
-    assign mid_plain = {1'b0, trial[LOW_W +: MID_W]} - {1'b0, divisor[LOW_W +: MID_W]};
-    assign mid_borrow = {1'b0, trial[LOW_W +: MID_W]} + {1'b1, ~divisor[LOW_W +: MID_W]};
-    assign high_plain = {1'b0, trial[DIVISOR_W-1 -: HIGH_W]} - {1'b0, divisor[DIVISOR_W-1 -: HIGH_W]};
-    assign high_borrow = {1'b0, trial[DIVISOR_W-1 -: HIGH_W]} + {1'b1, ~divisor[DIVISOR_W-1 -: HIGH_W]};
-    assign mid = low[LOW_W] ? mid_borrow : mid_plain;
-    assign high = mid[MID_W] ? high_borrow : high_plain;
+    // radix-4 restoring step against one, two and three times the divisor;
+    // the partial remainder stays below the divisor, so the trial is below
+    // four times it, and a divisor of at most 2^24 keeps both in 26 bits
+    assign trial = TRIAL_W'({partial, shift[31:30]});
+    assign less_one = difference(trial, TRIAL_W'(divisor));
+    assign less_two = difference(trial, TRIAL_W'({divisor, 1'b0}));
+    assign less_three = difference(trial, divisor_triple);
+
+    // The borrows are ordered (a trial below two divisors is below three),
+    // so each choice needs only two of them.
+    assign choose_three = ~less_three[WIDE_W];
+    assign choose_two = less_three[WIDE_W] & ~less_two[WIDE_W];
+    assign choose_one = less_two[WIDE_W] & ~less_one[WIDE_W];
+    assign choose_none = less_one[WIDE_W];
+    assign digit = {~less_two[WIDE_W], choose_three | choose_one};
+    assign rest = ({REMAINDER_W{choose_three}} & less_three[REMAINDER_W-1:0])
+                | ({REMAINDER_W{choose_two}} & less_two[REMAINDER_W-1:0])
+                | ({REMAINDER_W{choose_one}} & less_one[REMAINDER_W-1:0])
+                | ({REMAINDER_W{choose_none}} & trial[REMAINDER_W-1:0]);
 
     wru_clock_gate u_step_gate (
       .clk         (clk),
@@ -121,21 +158,20 @@ module wru_divider
 
     always_ff @(posedge divisor_clk) begin
       divisor <= issue_divisor[DIVISOR_W-1:0];
+      divisor_triple <= TRIAL_W'(issue_divisor[DIVISOR_W-1:0]) + TRIAL_W'({issue_divisor[DIVISOR_W-1:0], 1'b0});
     end
 
+    // The step clock runs only for a load or a step, so the running flag
+    // tells them apart and the issue decision stays off the data inputs.
     always_ff @(posedge step_clk) begin
-      if (load) begin
-        count <= 5'd31;
+      if (!running[u]) begin
+        count <= 4'd15;
         partial <= issue_remainder[REMAINDER_W-1:0];
         shift <= issue_dividend;
       end else begin
-        count <= count - 5'd1;
-        shift <= {shift[30:0], ~high[HIGH_W]};
-        if (!high[HIGH_W]) begin
-          partial <= {high[HIGH_W-2:0], mid[MID_W-1:0], low[LOW_W-1:0]};
-        end else begin
-          partial <= trial[REMAINDER_W-1:0];
-        end
+        count <= count - 4'd1;
+        shift <= {shift[29:0], digit};
+        partial <= rest;
       end
     end
 

@@ -55,7 +55,6 @@ module wru_emit
   logic [POS_W-1:0]         rows_left;
   logic [POS_W-1:0]         next_rank;
   logic [FUNCTION_W-1:0]    function_code;
-  logic [PAYLOAD_W-1:0]     default_payload;
   logic [OFFSET_W-1:0]      lag_wait;
   logic                     ntile_loaded;
   logic                     ntile_pending;
@@ -73,6 +72,8 @@ module wru_emit
   logic                     lead_zero;
   logic                     lag_zero;
 
+  // The default payload is taken from the descriptor while the group is
+  // emitted, because a descriptor is not reused before its group is done.
   assign {cfg_default, cfg_lag} = group_cfg[CFG_W-1 -: PAYLOAD_W + OFFSET_W];
   assign cfg_function = group_cfg[FUNCTION_W-1:0];
   assign cfg_lead = group_cfg[FUNCTION_W + NTILE_W +: OFFSET_W];
@@ -125,8 +126,8 @@ module wru_emit
       FUNCTION_CUME_DIST: value = single ? 32'h8000_0000 : new_peer ? quotient : held_value;
       default: value = '0;
     endcase
-    lead_value = lead_default ? default_payload : lead_payload;
-    lag_value = lag_default ? default_payload : lag_payload;
+    lead_value = lead_default ? cfg_default : lead_payload;
+    lag_value = lag_default ? cfg_default : lag_payload;
     if (lead_zero) begin
       lead_value = own_record[ID_W +: PAYLOAD_W];
     end
@@ -193,7 +194,6 @@ module wru_emit
       base <= group_base;
       next_rank <= POS_W'(1);
       function_code <= cfg_function;
-      default_payload <= cfg_default;
       lag_wait <= cfg_lag;
       lead_zero <= cfg_lead == '0;
       lag_zero <= cfg_lag == '0;

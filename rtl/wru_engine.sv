@@ -403,9 +403,12 @@ module wru_engine
   logic                    lag_default;
   logic [PAYLOAD_W-1:0]    lag_payload;
 
+  // The buffers start at different entries, so the own, LEAD and LAG streams
+  // find room for a whole chunk in different cycles of every four, and the
+  // fourth is left to ingest.
   wru_offset_reader #(
     .LAG     (1'b0),
-    .STAGGER (1),
+    .STAGGER (2),
     .TAG_W   (TAG_W)
   ) u_lead (
     .clk              (clk),
@@ -434,7 +437,7 @@ module wru_engine
 
   wru_offset_reader #(
     .LAG     (1'b1),
-    .STAGGER (2),
+    .STAGGER (3),
     .TAG_W   (TAG_W)
   ) u_lag (
     .clk              (clk),

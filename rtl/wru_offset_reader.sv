@@ -59,18 +59,16 @@ module wru_offset_reader
   logic [3:0]             chunk_mask;
   logic [3:0]             fetch_mask;
   logic                   present;
+  logic                   room;
   logic                   step;
   logic [3:0]             return_mask;
   logic [2:0]             return_entry;
 
-  // chunk ends at a multiple of four, at the buffer edge or at the group end
+  // chunk ends at a multiple of four or at the group end
   assign space = 4'd8 - (fetch_index - consume_index);
 
   always_comb begin
     chunk = 3'd4 - {1'b0, fetch_index[1:0]};
-    if (space < 4'(chunk)) begin
-      chunk = space[2:0];
-    end
     if (remaining < POS_W'(chunk)) begin
       chunk = remaining[2:0];
     end
@@ -86,10 +84,12 @@ module wru_offset_reader
 
   // a spilled group is read back in order, so wait until the chunk is back
   assign present = ~spilled | (refill_rows == rows_total) | (reach <= $signed({1'b0, refill_rows}));
-  assign read_request = loaded & (chunk != 3'd0) & (fetch_mask != 4'd0) & present;
+  // whole chunks only, so every read moves up to four rows
+  assign room = space >= 4'(chunk);
+  assign read_request = loaded & (chunk != 3'd0) & room & (fetch_mask != 4'd0) & present;
   assign read_slot = slot;
   assign read_tag = TAG_W'({fetch_mask, fetch_index[2:0]});
-  assign step = loaded & (chunk != 3'd0) & ((fetch_mask == 4'd0) | read_grant);
+  assign step = loaded & (chunk != 3'd0) & room & ((fetch_mask == 4'd0) | read_grant);
   assign group_pointer = group_index;
 
   always_ff @(posedge clk) begin

@@ -45,15 +45,12 @@ module wru_ring
   logic [3:0]           return_mask;
   logic [2:0]           return_entry;
 
-  // next chunk: up to four slots, within the buffer and below the limit
+  // next chunk: up to the next multiple of four and below the limit
   assign ahead = 11'd8 - (fetch_slot - consume_slot);
   assign written = read_limit - fetch_slot;
 
   always_comb begin
-    chunk = 3'd4;
-    if (ahead < 11'(chunk)) begin
-      chunk = ahead[2:0];
-    end
+    chunk = 3'd4 - {1'b0, fetch_slot[1:0]};
     if (written < 11'(chunk)) begin
       chunk = written[2:0];
     end
@@ -62,7 +59,10 @@ module wru_ring
     end
   end
 
-  assign read_request = chunk != 3'd0;
+  // A chunk is read only once the buffer has room for all of it. Reading
+  // whatever fits would take the banks for one row a cycle and starve the
+  // LEAD and LAG streams.
+  assign read_request = (chunk != 3'd0) & (ahead >= 11'(chunk));
   assign read_slot = fetch_slot;
   assign read_tag = TAG_W'({chunk_mask, fetch_slot[2:0]});
   assign return_mask = read_return_tag[6:3];
@@ -166,7 +166,7 @@ module wru_ring
       free_slot <= '0;
     end else begin
       limit <= free_limit;
-      free_slot <= free_slot + 11'(credit);
+      free_slot <= (releasable > 11'd4) ? free_slot + 11'd4 : limit;
     end
   end
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=${OUT:-build/engine}
 mkdir -p "$out"
 seed=${SEED:-1}
-tests=${TESTS:-"basic sizes rate spill drop unaligned edge"}
+tests=${TESTS:-"basic sizes rate short long spill drop unaligned edge"}
 
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
   rtl/wru_pkg.sv rtl/wru_clock_gate.sv models/ICGx1_ASAP7_75t_R.sv \

@@ -177,6 +177,7 @@ module wru_engine_tb;
   int    gap_percent;
   int    fabric_latency;
   int    seed;
+  bit    serial;
 
   function automatic int pick(input int limit);
     return (limit <= 1) ? 0 : int'($urandom % limit);
@@ -322,6 +323,19 @@ module wru_engine_tb;
           add_group(8, make_cfg(i % 4, 3, 4, 0, 64'h0), 20);
         end
       end
+      "short": begin
+        for (int i = 0; i < 600; i++) begin
+          add_group(1 + pick(8), make_cfg(i % 4, 3, (i % 3 == 0) ? 0 : 1, (i % 5 == 0) ? 0 : 4, 64'h0), 20);
+        end
+      end
+      "long": begin
+        add_group(1000, make_cfg(2, 4, 4, 252, 64'h0), 30);
+        add_group(1000, make_cfg(1, 4, 0, 0, 64'h0), 30);
+        add_group(1000, make_cfg(0, 7, 1, 0, 64'h0), 0);
+        add_group(1000, make_cfg(2, 4, 0, 255, 64'h0), 60);
+        add_group(1024, make_cfg(1, 4, 255, 1, 64'h0), 0);
+        add_group(1000, make_cfg(3, 4, 17, 3, 64'h0), 10);
+      end
       "spill": begin
         spill_shift = 5'd18;
         for (int i = 0; i < 3; i++) begin
@@ -445,6 +459,7 @@ module wru_engine_tb;
       position = row - group_first[g];
       if (position == 0) begin
         if (groups_started - groups_done >= DESCRIPTORS) continue;
+        if (serial && groups_started != groups_done) continue;
         if (spill_hold && groups_started != groups_done) continue;
         spill_hold = 1'b0;
         spill_shift = 5'(group_shift[g]);
@@ -640,6 +655,8 @@ module wru_engine_tb;
   int     results_seen;
   longint first_result;
   longint last_result;
+  longint group_first_result [MAX_GROUPS];
+  longint group_last_result [MAX_GROUPS];
 
   always @(posedge clk) begin
     if (rst_n && res_valid && res_ready) begin
@@ -647,6 +664,12 @@ module wru_engine_tb;
         first_result = cycle;
       end
       last_result = cycle;
+      if (results_seen < expected_count) begin
+        if (results_seen == 0 || expected_group[results_seen - 1] != expected_group[results_seen]) begin
+          group_first_result[expected_group[results_seen]] = cycle;
+        end
+        group_last_result[expected_group[results_seen]] = cycle;
+      end
       if (results_seen >= expected_count) begin
         $display("ERROR unexpected result %h", res_data);
         errors++;
@@ -673,6 +696,22 @@ module wru_engine_tb;
     return -1;
   endfunction
 
+  // bank use while a group is emitted
+  longint bank_cycles [6];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) bank_cycles[k] <= 0;
+    end else if (dut.emit_busy) begin
+      if (|ring_we) bank_cycles[0] <= bank_cycles[0] + 1;
+      else if (|ring_ce) begin
+        for (int r = 0; r < 4; r++) begin
+          if (dut.ring_grant[r]) bank_cycles[1 + r] <= bank_cycles[1 + r] + 1;
+        end
+      end else bank_cycles[5] <= bank_cycles[5] + 1;
+    end
+  end
+
   // control outputs must be known once reset has been applied
   always @(posedge clk) begin
     if (rst_n && $isunknown({credit, group_done, idle, drop_rows, overflow, res_valid, spill_up_valid})) begin
@@ -689,7 +728,8 @@ module wru_engine_tb;
     spill_ready_percent = 70;
     gap_percent = 20;
     fabric_latency = 12;
-    if (test_name == "rate") begin
+    serial = test_name == "long";
+    if (test_name == "rate" || test_name == "short" || test_name == "long") begin
       ready_percent = 100;
       gap_percent = 0;
     end
@@ -765,6 +805,31 @@ module wru_engine_tb;
     if (results_seen > 1) begin
       $display("FIGURE %s_rows_per_kcycle %0d", test_name,
                (longint'(results_seen) * 1000) / (last_result - first_result + 1));
+    end
+    $display("bank cycles while emitting: %0d write, %0d drain, %0d own, %0d lag, %0d lead, %0d free",
+             bank_cycles[0], bank_cycles[1], bank_cycles[2], bank_cycles[3], bank_cycles[4], bank_cycles[5]);
+    // A long group alone in the engine must leave at close to one row a
+    // cycle. A PERCENT_RANK or CUME_DIST group of distinct keys needs a
+    // quotient for every row, and the divider gives two in three cycles.
+    if (test_name == "long") begin
+      for (int g = 0; g < total_groups; g++) begin
+        longint rate;
+        int     peers;
+        int     limit;
+        peers = 0;
+        for (int p = 0; p < group_size[g]; p++) begin
+          if (p == 0 || row_key[group_first[g] + p] != row_key[group_first[g] + p - 1]) peers++;
+        end
+        limit = ((group_cfg[g][1:0] == FUNCTION_PERCENT_RANK || group_cfg[g][1:0] == FUNCTION_CUME_DIST)
+                 && peers * 10 > group_size[g] * 9) ? 650 : 850;
+        rate = (longint'(group_size[g]) * 1000) / (group_last_result[g] - group_first_result[g] + 1);
+        $display("FIGURE long_group%0d_rows_per_kcycle %0d", g, rate);
+        if (rate < limit) begin
+          $display("ERROR group %0d of %0d rows left at %0d rows per 1,000 cycles, below %0d", g, group_size[g],
+                   rate, limit);
+          errors++;
+        end
+      end
     end
     if (errors == 0) begin
       $display("PASS %s", test_name);
