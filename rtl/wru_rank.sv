@@ -92,14 +92,19 @@ module wru_rank
   end
 
   // pack pushed ends from slot 0
+  // Every slot index is a constant. A part-select at the running count comes
+  // out of Yosys with a negative offset, which Verilator computes wrongly, so
+  // the sign-off command's mutant runs saw wrong peer ends.
   always_comb begin
     push_total = 3'd0;
     push_lane = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (push[i]) begin
-        push_lane[push_total[1:0]*2 +: 2] = 2'(i);
-        push_total = push_total + 3'd1;
+      for (int s = 0; s < LANES; s++) begin
+        if (push[i] && push_total == 3'(s)) begin
+          push_lane[s*2 +: 2] = 2'(i);
+        end
       end
+      push_total = push_total + 3'(push[i]);
     end
   end
 
