@@ -9,7 +9,9 @@ set reports $::env(STAGE_OUT)
 # parasitics
 # The extraction rules hold one process corner, so the same file serves the
 # slow and the fast corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A layout that the router left with violations is still extracted, so that
+# its timing can be read, and the violations count against it elsewhere.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
 

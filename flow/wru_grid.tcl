@@ -21,10 +21,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 # Their supply pins are M6 straps, reached by M7 straps over the tile. The
-# default V6 array breaks the via spacing rule.
-define_pdn_grid -name tile -macro -cells {wru_tile} -halo {2 2 2 2}
+# default V6 array breaks the via spacing rule. The top's straps keep 5 um
+# from the tiles, so the tile pins' wires can leave the edge on M5 and M6
+# without meeting a strap.
+define_pdn_grid -name tile -macro -cells {wru_tile} -halo {5 5 5 5}
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
