@@ -211,6 +211,24 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(LAST_STAGE).odb
 	$(call equiv_cmd,$*,$<)
 .PHONY: equiv $(addprefix equiv-,$(LEVELS))
 
+# sign-off
+# Every level from its sources to GDS, then the sign-off command on each
+# level (the tile first, since the top's run reads the tile's), the drop with
+# the memory test's activity, and the project's own checks. Every step runs,
+# and the target fails at the end if any step failed. The runs' figures go to
+# runs/signoff.csv.
+SIGNOFF_JOBS = 6
+signoff: flow
+	status=0; \
+	signoff run signoff/wru_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/wru_tile_mbist.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/wru_tile_mbist || status=1; \
+	signoff run signoff/wru.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/wru_mbist.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/wru_mbist || status=1; \
+	$(MAKE) -k check-routed check-floorplan check-scan check-x || status=1; \
+	$(MAKE) -k -j3 check-levels || status=1; \
+	exit $$status
+.PHONY: signoff
+
 # continuous integration: function checks, the flow at full size, checks of the placed levels
 ci:
 	scripts/ci.sh
