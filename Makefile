@@ -39,6 +39,12 @@ flow-background:
 stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.$$$$.new; \
   if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
+# threads by level
+# A layout stage repeats exactly only at a fixed thread count, so each level
+# keeps the count that its reference run used.
+$(BUILD)/wru_tile/%: THREADS = 6
+$(BUILD)/wru/%: THREADS = 8
+
 # level settings
 wru_tile_SCAN_CHAINS = $(TILE_SCAN_CHAINS)
 wru_tile_SIGNAL_LAYERS = $(TILE_LAYERS)

@@ -53,7 +53,7 @@ fi
 # function checks beside the layout flow
 start function-wru_tile signoff run signoff/wru_tile.toml --only lock,design,bench -j 3 --out "$out/signoff-wru_tile"
 start function-wru signoff run signoff/wru.toml --only lock,design,bench -j 3 --out "$out/signoff-wru"
-start flow make flow THREADS=8
+start flow make flow
 start unit-tile tb/unit/run_tile.sh
 finish function-wru_tile function-wru unit-tile flow
 

@@ -80,3 +80,13 @@ reason = "a one-row group always carries the single flag, written from the same 
 module = "wru_registers"
 text = ["dropped_rows > 32'hFFFF_FFFF - 32'(drop_sum)"]
 reason = "DROPPED_ROWS saturates only after 2^32 dropped rows, about 10^9 cycles of overflowing groups, and the counter has no write path to preload it"
+
+[[allow]]
+what = "constant_output"
+names = ["spill_arburst*", "spill_arsize*", "spill_awburst*", "spill_awsize*"]
+reason = "every spill burst is INCR of 32-byte beats, the full data width, so burst type and size are fixed by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "every register is a 32-bit word at an aligned address, so the two low address bits select nothing"
