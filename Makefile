@@ -187,7 +187,16 @@ check-floorplan-%: $(BUILD)/%/placed.def
 # pictures of the placed levels
 picture_env = PICTURE_DEF=$(BUILD)/$(1)/placed.def PICTURE=$(BUILD)/$(1)/placed.png PICTURE_RESOLUTION=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
 
-pictures: $(BUILD)/wru_tile/placed.png $(BUILD)/wru/placed.png
+pictures: $(BUILD)/wru_tile/placed.png $(BUILD)/wru/placed.png $(BUILD)/wru_tile/routed.png $(BUILD)/wru/routed.png
+
+# routed levels, as committed under doc/images
+routed_picture_env = PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE=$(BUILD)/$(1)/routed.png PICTURE_RESOLUTION=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
+
+$(BUILD)/wru_tile/routed.png: $(BUILD)/wru_tile/8_final.odb flow/picture.tcl
+	$(call routed_picture_env,wru_tile,0.25) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru_tile/routed_picture.log 2>&1
+
+$(BUILD)/wru/routed.png: $(BUILD)/wru/8_final.odb flow/picture.tcl
+	$(call routed_picture_env,wru,0.15) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru/routed_picture.log 2>&1
 
 $(BUILD)/wru_tile/placed.png: $(BUILD)/wru_tile/placed.def flow/picture.tcl
 	$(call picture_env,wru_tile,0.25) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru_tile/picture.log 2>&1

@@ -55,7 +55,7 @@ Findings R1 to R13 come from the first review and S1 to S6 from the second.
      - Useful skew of 50 ps built at SS shrinks to about 25 ps at FF and misses macro hold.
      - serious
      - The macro clock advance is a minimum at FF for the worst pair, with both corners checked.
-     - tile fast-corner hold report on collar to macro paths (first routed tile)
+     - run 4: the clock tree stage reports a least advance of 54 ps at FF and 113 ps at SS, and sign-off's slack check passes hold and setup at both corners in every mode on the routed tile
    * - R9
      - Spine stages and merger buffers make the top larger than its estimate and flop-heavy.
      - minor

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow. Timing is the slow-corner setup estimate of
-the placed database (with scan flops, clock gates, 5% OCV and 25 ps
-uncertainty); hold, overflow and DRC are blank until the clock tree and
-routing stages exist.
+Each row is one run of the flow. Timing is the slow-corner setup slack (with
+scan flops, clock gates, 5% OCV and 25 ps uncertainty) of the last stage
+reached: estimated from placement up to run 2, from extracted parasitics once
+routed. Hold is the fast-corner hold slack of the same stage. Overflow is the
+global router's final count of congested edges (it routed without error in
+every run), and DRC is the detailed router's count of violations left.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,43 @@ routing stages exist.
      -
      - 292,617 (with tiles)
      - 002-engine-and-top-cut
+   * - 3
+     - ``wru_tile``
+     - GDS
+     - +5.7
+     - 0
+     - +4.3
+     - 3,645
+     - 0
+     - 31,971 (with macros)
+     - 003-first-routed-pass
+   * - 3
+     - ``wru``
+     - detailed routing
+     - -449 (global route)
+     - -221
+     - -25.5
+     - 601
+     - 45,984
+     -
+     - 003-first-routed-pass
+   * - 4
+     - ``wru_tile``
+     - GDS, views
+     - +13.4
+     - 0
+     - +4.4
+     - 2,550
+     - 0
+     - 32,928 (with macros)
+     - 004-full-pass
+   * - 4
+     - ``wru``
+     - GDS
+     - -469.2
+     - -378.3
+     - +0.7
+     - 1,323
+     - 44,081
+     - 308,011 (with tiles)
+     - 004-full-pass

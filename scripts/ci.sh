@@ -72,13 +72,14 @@ finish check-routed-wru_tile check-routed-wru check-routed-bad check-floorplan-w
   check-floorplan-bad unit-engine unit-top early-wru_tile early-wru
 
 # equivalence and the own checks on the routed netlists
-start equiv-wru_tile make equiv-wru_tile THREADS=2
-start equiv-wru make equiv-wru THREADS=2
+start equiv-wru_tile make equiv-wru_tile EQUIV_THREADS=2
+start equiv-wru make equiv-wru EQUIV_THREADS=2
 start check-scan make check-scan check-scan-bad
 start check-x make check-x check-x-bad
-start check-levels make -j3 check-levels
+start check-levels make -k -j3 check-levels
+finish check-scan check-x check-levels
 start check-levels-bad make -j3 check-levels-bad
-finish check-scan check-x check-levels check-levels-bad equiv-wru_tile equiv-wru
+finish check-levels-bad equiv-wru_tile equiv-wru
 
 echo "$missed listed misses"
 echo "$passed passed, $failed failed"

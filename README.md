@@ -10,51 +10,69 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![Top level after detailed placement: six tiles along the spine, the TSV field keep-out two-fifths from the west edge](doc/images/wru_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size; clock trees, routing, GDS and the full sign-off run are not done yet.
-Figures come from commit 490e822: layout from run 2 of `runs/` (`make flow`),
-bench from `signoff run --only lock,design,bench`.
+**Status: not signed off.** Both levels are routed to GDS at full size, and
+the sign-off command has run in full on the routed tile and on the routed top.
+The tile routes with no router violation and meets setup and hold at both
+corners in all three modes; the top does not close (see Open items). The
+figures below are from commit da8b8a1 (RTL and flow), run 4 of `runs/`
+(`make flow`), and the sign-off runs recorded in `runs/004-full-pass.rst`.
+
+**RTL freeze** is declared at da8b8a1 (`runs/004-full-pass.rst`): die
+988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, placed slow-corner setup (scan, clock gates, 5% OCV, 25 ps) | WNS no worse than -37 ps | tile +11.5 ps, top -201.9 ps | tile met, top open |
-| Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 2,627 (`workload`); one-row and eight-row groups pass (`short`) | open |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +13.4 ps; top -469 ps | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +4.4 ps; top +0.7 ps (with about 56,000 hold buffers) | met, top at a cost |
+| Sign-off timing, every mode and corner | no negative slack | tile: see `runs/004-full-pass.rst`; top: see the same | see record |
+| Router violations | none | tile 0; top 44,081 at the tile pin edges | tile met, top open |
+| Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 3,237 (`workload`); one-row and eight-row groups 4,000 (`short`) | open |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
-| Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 88,007 | met |
-| Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 85,390 | met |
-| Unit size | about 300,000 cells, 96 macros | 613,432 cells, 96 macros | open (twice the estimate) |
-| SLVT share | at most 25% at each level | tile 14.2%, top 10.6% (placed) | met |
-| Scan | 64 chains, at most 1,500 flops each | tile chains 2,858, top chains 1,839 | open |
-| Tile utilization | 62% | 62% at floorplan, 67% placed; tile 295.5 x 153.4 um | met |
-| Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 342 um | met |
+| Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,363 | met |
+| Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 93,883 | open |
+| Unit size | about 300,000 cells, 96 macros | 678,061 synthesized cells, 96 macros | open (over twice the estimate) |
+| SLVT share | at most 25% at each level and over the unit | tile 15.2%, top 19.3% (routed) | met |
+| Scan | 64 chains, at most 1,500 flops each | tile chains 2,917, top chains 1,876 | open |
+| SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 54 ps fast, 113 ps slow (least over the 16 SRAMs) | met |
+| Tile utilization | 62% | 62% at floorplan, 71% routed; tile 295.5 x 157.7 um | met at floorplan |
+| Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | not measured: power needs the workload run to pass | open |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, last netlist against RTL | proved | tile: the previous netlist proved in about a minute, the 490e822 netlist not decided yet; top undecided at 2,400 s | open |
-| Hold, IR drop, DRC, LVS, clock trees, routing | sign-off | not run yet | open |
+| Equivalence, routed netlist against RTL | proved | see `runs/004-full-pass.rst` | see record |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The top misses placed timing by 202 ps on the spill port's per-tile
-  occupancy counts and the unit idle flag (runs/002-engine-and-top-cut.rst).
-- An engine emits 0.39 to 0.52 rows a cycle against about one in the plan, so
-  the unit takes 2,627 rows per 1,000 cycles in the workload run.
-- The unit is twice its cell estimate, so the scan chains are about twice their
-  limit at the present allocation of 8 a tile and 16 at the top.
-- The top's equivalence proof is undecided within its time budget, and the
-  tile's proof of the 490e822 netlist was still running when this was written.
-- Clock trees, routing, GDS, IR drop, coverage, mutants and the full sign-off
-  have not been run; `SIGNOFF PASS` has not been reached at either level.
+- The top's clock tree reaches about 1 ns at the slow corner, because the
+  tiles' own 330 ps trees must start early enough to land on the top's
+  registers. On that latency the 5% OCV costs about 100 ps on every path
+  between branches, which took about 56,000 hold buffers, and setup after
+  extraction misses by 469 ps (spill outputs and distributor paths).
+- The top's detailed route leaves 44,081 violations on M6 and V6 along the
+  tile pin edges.
+- The workload run reaches 3,237 rows per 1,000 cycles. A distributor that
+  prefers engines with room and a tile lane that follows the open group gave
+  3,904 in a trial and are not in yet. Coverage, mutants, gate-level runs,
+  power and drop all need every bench run to pass, so they stay open with it.
+- The unit is more than twice its cell estimate, so the scan chains are about
+  twice their limit, and the top's own logic is over its ceiling.
+- Ten tile inputs reach logic without a buffer (sign-off's port_buffers).
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make flow` | synthesis, floorplan, grid, scan swap, placement and scan stitching of the tile, its views, then the same for the top |
+| `make flow` | both levels from synthesis to GDS: floorplan, grid, scan swap, placement, scan stitching, clock trees, routing, extraction, GDS; the tile's LEF and a timing model per corner between them |
 | `make pictures` | pictures of both placed levels |
+| `make check-routed` | no router violation and no negative slack at either routed level |
+| `make check-scan`, `make check-x` | scan shift through every chain, and no unknown control output after reset (four-state simulation) |
+| `make -j3 check-levels` | flat timing across both levels in every mode, SLVT share, clock latency and skew across the levels |
+| `make power-sources` | the top's supply bump points for sign-off, from its floorplan |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make equiv` | proves the last netlist of each level equal to the RTL |
 | `tb/run.sh [TEST ...]` | the top testbench, every run or the named ones |
@@ -84,5 +102,5 @@ that each one runs are listed in `tools/README.rst`.
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
-| `scripts/` | CI driver and the floorplan check |
+| `scripts/` | CI driver and the project's own checks |
 | `tests/cases/` | inputs the project's checks use |
