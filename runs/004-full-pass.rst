@@ -96,11 +96,13 @@ Sign-off, top
 
 .. code-block:: text
 
-   PASS  lock, design, equiv
+   PASS  lock, design, equiv, rtl, placement
    FAIL  size         93635 cells (at most 90000), buffers and ties aside
    FAIL  structure    constant spill_ar/awburst and size fields, unread csr address bits [1:0]
    OPEN  bench        run/test=workload: 3237 rows per 1,000 cycles, below 4,000
    FAIL  gatesim      wru_tile_ports.sv:428 credit assertion from every start
+   ERROR power, ir    the workload test=workload fails on the final netlist (3237 rows per 1,000 cycles)
+   ERROR coverage, mutants   the workload run does not pass
 
 The structure items are listed under ``[[allow]]`` with their reasons since
 this run. The credit assertion in the tile port checks the counters whenever
@@ -124,6 +126,11 @@ Own checks
      - PASS: 8 tile chains and all 64 chains of the top with the tile netlists in it
    * - ``check-x``
      - PASS on the RTL and the routed netlists of both levels
+   * - ``check-levels``
+     - SLVT share PASS (tile 15.2%, top 19.3%, unit 16.1%); flat timing FAIL
+       (func setup -522.9 ps at 4,413 ends, shift hold -4,197 ps at 461 ends,
+       all inside the top); clock levels FAIL (tile means 32 to 52 ps after
+       the top's against 30, cross-edge skew up to 84 ps against 60)
    * - bad-input cases
      - each fails as it must (rewired scan link, dropped BIST reset, router
        violations and negative hold, turned macro)

@@ -8,10 +8,11 @@ two engines and 16 SRAM macros (12 engines and 96 macros in all), with memory
 BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![Top level after detailed placement: six tiles along the spine, the TSV field keep-out two-fifths from the west edge](doc/images/wru_placed.png)
+![The tile after routing (run 4): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size, and
-the sign-off command has run in full on the routed tile and on the routed top.
+**Status: not signed off.** Both levels are routed to GDS at full size. The
+sign-off command has run on the routed tile in full and on the routed top in
+every group but the DRC deck, which waits for the top's route to close.
 The tile routes with no router violation and meets setup and hold at both
 corners in all three modes; the top does not close (see Open items). The
 figures below are from commit da8b8a1 (RTL and flow), run 4 of `runs/`
@@ -27,14 +28,15 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +13.4 ps; top -469 ps | tile met, top open |
 | Hold after extraction, fast corner | slack at least 0 | tile +4.4 ps; top +0.7 ps (with about 56,000 hold buffers) | met, top at a cost |
-| Sign-off timing, every mode and corner | no negative slack | tile: see `runs/004-full-pass.rst`; top: see the same | see record |
+| Sign-off timing, every mode and corner | no negative slack | tile: setup and hold pass in func, shift and mbist at the slow and fast corners (54 of 54); top: see `runs/004-full-pass.rst` | tile met, top open |
 | Router violations | none | tile 0; top 44,081 at the tile pin edges | tile met, top open |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 3,237 (`workload`); one-row and eight-row groups 4,000 (`short`) | open |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,363 | met |
 | Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 93,883 | open |
 | Unit size | about 300,000 cells, 96 macros | 678,061 synthesized cells, 96 macros | open (over twice the estimate) |
-| SLVT share | at most 25% at each level and over the unit | tile 15.2%, top 19.3% (routed) | met |
+| SLVT share | at most 25% at each level and over the unit | tile 15.2%, top 19.3%, unit 16.1% (routed, `make check-levels`) | met |
+| Flat timing across both levels, every mode | no negative slack | func setup -522.9 ps, shift hold -4,197 ps, all inside the top (`make check-levels`) | open |
 | Scan | 64 chains, at most 1,500 flops each | tile chains 2,917, top chains 1,876 | open |
 | SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 54 ps fast, 113 ps slow (least over the 16 SRAMs) | met |
 | Tile utilization | 62% | 62% at floorplan, 71% routed; tile 295.5 x 157.7 um | met at floorplan |
@@ -42,7 +44,8 @@ changes need a reason from a report, a review or a failing test.
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
 | Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | not measured: power needs the workload run to pass | open |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, routed netlist against RTL | proved | see `runs/004-full-pass.rst` | see record |
+| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass at both levels; the project's own proofs end undecided at their budget | met by sign-off, own proofs open |
+| Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
 
 ## Open items
 
