@@ -91,6 +91,14 @@ Sign-off, tile
    ERROR coverage     run test=workload of wru_tb does not pass
    ERROR mutants      with no mutant on, run test=workload ... 3237 rows per 1,000 cycles
 
+These are the lines printed before the session ended. The remaining checks
+(the timing audits of the SDC and clocks, gate-level runs, power, drop and the
+DRC deck) were still running after 2 h 20 min, in two audit sessions of over
+90 CPU minutes each, and have no verdict from this run. The first routed pass
+(run 3) had reached the same point in the same time. An ``--early`` run on
+each placed DEF was also started and had passed lock and placement when the
+session ended.
+
 Sign-off, top
 -------------
 
@@ -104,7 +112,9 @@ Sign-off, top
    ERROR power, ir    the workload test=workload fails on the final netlist (3237 rows per 1,000 cycles)
    ERROR coverage, mutants   the workload run does not pass
 
-The structure items are listed under ``[[allow]]`` with their reasons since
+The timing, routing, LVS, electrical and levels checks had not printed when
+the session ended; the project's own reports give the top's timing and
+routing (see Layout and Own checks). The structure items are listed under ``[[allow]]`` with their reasons since
 this run. The credit assertion in the tile port checks the counters whenever
 the tile's reset input is high, which a random start of the top's reset
 pipeline satisfies before any reset has acted; it is left as found here and

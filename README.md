@@ -11,8 +11,10 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 ![The tile after routing (run 4): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size. The
-sign-off command has run on the routed tile in full and on the routed top in
-every group but the DRC deck, which waits for the top's route to close.
+sign-off command was run on the routed tile in full and on the routed top in
+every group but the DRC deck; both runs were still in their timing audits when
+the figures were taken, so some checks have no verdict yet
+(`runs/004-full-pass.rst` lists what printed).
 The tile routes with no router violation and meets setup and hold at both
 corners in all three modes; the top does not close (see Open items). The
 figures below are from commit da8b8a1 (RTL and flow), run 4 of `runs/`
