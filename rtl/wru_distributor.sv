@@ -403,50 +403,64 @@ module wru_distributor
     end
   end
 
-  // engines free to take a new group, in round-robin order from search_from
+  // Engines free to take a new group, in classes: an empty ring in a tile
+  // whose other engine is empty too, then an empty ring, then a quarter or
+  // less in use, then any. Within the best class that has a free engine the
+  // search runs round-robin from search_from. Two searches run each cycle:
+  // one past the listed candidates, which tops up the list after new groups
+  // took some, and one over every free engine, which renews the whole list in
+  // a cycle that takes none, so that a listed engine never ages. The list is
+  // renewed only where the renewal finds as many engines as it holds.
   engine_set_t     free_q;
-  engine_set_t     eligible;
+  engine_set_t     empty_q;
+  engine_set_t     roomy_q;
+  engine_set_t     alone_q;
+  engine_set_t     class_q [2];
   engine_set_t     listed;
-  logic [ORDER_W-1:0] order;
-  engine_t         found [LANES];
-  engine_set_t     found_onehot [LANES];
-  logic [2:0]      found_count;
-  logic [4:0]      ahead [ORDER_W];
+  engine_set_t     avail [2];
+  engine_set_t     eligible [2];
+  logic [ORDER_W-1:0] order [2];
+  engine_t         found [2][LANES];
+  engine_set_t     found_onehot [2][LANES];
+  logic [2:0]      found_count [2];
+  logic [4:0]      ahead [2][ORDER_W];
 
   always_comb begin
     listed = '0;
     for (int k = 0; k < LANES; k++) begin
       listed = listed | candidate_onehot[k];
     end
-    for (int e = 0; e < ENGINES; e++) begin
-      eligible[e] = free_q[e] & ~open_onehot[e] & ~listed[e];
-    end
-    for (int e = 0; e < ENGINES; e++) begin
-      order[e] = eligible[e] & (engine_t'(e) >= search_from);
-      order[e + ENGINES] = eligible[e] & (engine_t'(e) < search_from);
-    end
-    for (int k = 0; k < LANES; k++) begin
-      found_onehot[k] = '0;
-    end
-    for (int p = 0; p < ORDER_W; p++) begin
-      ahead[p] = 5'($countones(order & ORDER_W'((48'd1 << p) - 48'd1)));
-      for (int k = 0; k < LANES; k++) begin
-        if (order[p] && ahead[p] == 5'(k)) begin
-          found_onehot[k][p % ENGINES] = 1'b1;
-        end
-      end
-    end
-    for (int k = 0; k < LANES; k++) begin
-      found[k] = '0;
+    avail[0] = free_q & ~open_onehot & ~listed;
+    avail[1] = free_q & ~open_onehot;
+    for (int s = 0; s < 2; s++) begin
+      eligible[s] = avail[s] & class_q[s];
       for (int e = 0; e < ENGINES; e++) begin
-        if (found_onehot[k][e]) begin
-          found[k] = found[k] | engine_t'(e);
+        order[s][e] = eligible[s][e] & (engine_t'(e) >= search_from);
+        order[s][e + ENGINES] = eligible[s][e] & (engine_t'(e) < search_from);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        found_onehot[s][k] = '0;
+      end
+      for (int p = 0; p < ORDER_W; p++) begin
+        ahead[s][p] = 5'($countones(order[s] & ORDER_W'((48'd1 << p) - 48'd1)));
+        for (int k = 0; k < LANES; k++) begin
+          if (order[s][p] && ahead[s][p] == 5'(k)) begin
+            found_onehot[s][k][p % ENGINES] = 1'b1;
+          end
         end
       end
-    end
-    found_count = 3'd0;
-    for (int k = 0; k < LANES; k++) begin
-      found_count = found_count + 3'(|found_onehot[k]);
+      for (int k = 0; k < LANES; k++) begin
+        found[s][k] = '0;
+        for (int e = 0; e < ENGINES; e++) begin
+          if (found_onehot[s][k][e]) begin
+            found[s][k] = found[s][k] | engine_t'(e);
+          end
+        end
+      end
+      found_count[s] = 3'd0;
+      for (int k = 0; k < LANES; k++) begin
+        found_count[s] = found_count[s] + 3'(|found_onehot[s][k]);
+      end
     end
   end
 
@@ -456,12 +470,38 @@ module wru_distributor
   // between two compares of the descriptor count, which keeps it off the adder.
   // A new group needs room for a full beat on top of up to a beat in flight, so
   // the credit is checked before those rows are taken off.
+  // The group's size is not known at its start, and the engine that takes it
+  // stops emitting while it writes, so only an empty ring takes any group of
+  // up to a whole ring at the input rate; the input stalls whenever the engine
+  // of the open group runs out of credit. An engine whose tile neighbour is
+  // idle has the tile's result lane to itself. The class is chosen a cycle
+  // ahead to keep it off the search. A class that empties meanwhile only
+  // delays the search by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_q <= '0;
+      empty_q <= '0;
+      roomy_q <= '0;
+      alone_q <= '0;
+      class_q[0] <= '0;
+      class_q[1] <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         free_q[e] <= descriptor_left[e] & (credit_next[e] >= CREDIT_COUNT_W'(2 * LANES)) & ~held_next[e];
+        empty_q[e] <= credit_next[e] == CREDIT_COUNT_W'(RING_SLOTS);
+        roomy_q[e] <= credit_next[e] >= CREDIT_COUNT_W'(RING_SLOTS * 3 / 4);
+        alone_q[e] <= empty_q[e] & empty_q[e ^ 1];
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (|(avail[s] & alone_q)) begin
+          class_q[s] <= alone_q;
+        end else if (|(avail[s] & empty_q)) begin
+          class_q[s] <= empty_q;
+        end else if (|(avail[s] & roomy_q)) begin
+          class_q[s] <= roomy_q;
+        end else begin
+          class_q[s] <= '1;
+        end
       end
     end
   end
@@ -474,7 +514,7 @@ module wru_distributor
   always_comb begin
     consumed = issue_full ? start_count : 3'd0;
     remaining = candidate_count - consumed;
-    total = ({1'b0, remaining} + {1'b0, found_count} > 4'(LANES)) ? 3'(LANES) : remaining + found_count;
+    total = ({1'b0, remaining} + {1'b0, found_count[0]} > 4'(LANES)) ? 3'(LANES) : remaining + found_count[0];
   end
 
   always_ff @(posedge clk) begin
@@ -486,17 +526,25 @@ module wru_distributor
         candidate_onehot[k] <= '0;
       end
     end else begin
-      candidate_count <= total;
-      for (int k = 0; k < LANES; k++) begin
-        if (3'(k) < remaining) begin
-          candidate[k] <= candidate[2'(3'(k) + consumed)];
-          candidate_onehot[k] <= candidate_onehot[2'(3'(k) + consumed)];
-        end else if (3'(k) < total) begin
-          candidate[k] <= found[2'(3'(k) - remaining)];
-          candidate_onehot[k] <= found_onehot[2'(3'(k) - remaining)];
-        end else begin
-          candidate[k] <= '0;
-          candidate_onehot[k] <= '0;
+      if (consumed == 3'd0 && found_count[1] >= candidate_count) begin
+        candidate_count <= found_count[1];
+        for (int k = 0; k < LANES; k++) begin
+          candidate[k] <= found[1][k];
+          candidate_onehot[k] <= found_onehot[1][k];
+        end
+      end else begin
+        candidate_count <= total;
+        for (int k = 0; k < LANES; k++) begin
+          if (3'(k) < remaining) begin
+            candidate[k] <= candidate[2'(3'(k) + consumed)];
+            candidate_onehot[k] <= candidate_onehot[2'(3'(k) + consumed)];
+          end else if (3'(k) < total) begin
+            candidate[k] <= found[0][2'(3'(k) - remaining)];
+            candidate_onehot[k] <= found_onehot[0][2'(3'(k) - remaining)];
+          end else begin
+            candidate[k] <= '0;
+            candidate_onehot[k] <= '0;
+          end
         end
       end
       // the search start turns by one engine a cycle, which spreads the groups

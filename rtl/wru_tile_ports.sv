@@ -197,6 +197,10 @@ module wru_tile_ports
   logic                          merge_credit_q;
   logic [MERGE_COUNT_W-1:0]      merge_credits_q;
   logic                          merge_priority_q;
+  logic                          merge_priority_next;
+  logic                          merge_favour_q;
+  logic [ENGINES_PER_TILE-1:0]   group_open_q;
+  logic [ENGINES_PER_TILE-1:0]   group_open_next;
   logic                          merge_valid_q;
   logic [RESULT_W-1:0]           merge_data_q;
   logic [ENGINES_PER_TILE-1:0]   merge_grant;
@@ -206,7 +210,7 @@ module wru_tile_ports
   always_comb begin
     merge_grant = '0;
     if (merge_credits_q != '0 || merge_credit_q) begin
-      if (engine_res_valid[0] && (!engine_res_valid[1] || !merge_priority_q)) begin
+      if (engine_res_valid[0] && (!engine_res_valid[1] || !merge_favour_q)) begin
         merge_grant[0] = 1'b1;
       end else if (engine_res_valid[1]) begin
         merge_grant[1] = 1'b1;
@@ -217,19 +221,36 @@ module wru_tile_ports
   assign merge_send = |merge_grant;
   assign engine_res_ready = merge_grant;
 
+  // An engine that holds the open group gets the lane first. The input waits
+  // on that engine's ring credit, so its results free the slots that matter.
+  always_comb begin
+    for (int engine = 0; engine < ENGINES_PER_TILE; engine++) begin
+      group_open_next[engine] = group_open_q[engine];
+      if (|engine_lane_valid[engine]) begin
+        group_open_next[engine] = ~(|(engine_lane_valid[engine] & dist_last_q));
+      end
+      if (engine_mark_valid[engine] && !dist_mark_spill_q) begin
+        group_open_next[engine] = 1'b0;
+      end
+    end
+    merge_priority_next = merge_send ? merge_grant[0] : merge_priority_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_credit_q <= 1'b0;
       merge_credits_q <= MERGE_COUNT_W'(MERGE_CREDITS);
       merge_priority_q <= 1'b0;
+      merge_favour_q <= 1'b0;
+      group_open_q <= '0;
       merge_valid_q <= 1'b0;
     end else begin
       merge_credit_q <= merge_credit;
       merge_credits_q <= merge_credits_q - MERGE_COUNT_W'(merge_send) + MERGE_COUNT_W'(merge_credit_q);
       merge_valid_q <= merge_send;
-      if (merge_send) begin
-        merge_priority_q <= merge_grant[0];
-      end
+      merge_priority_q <= merge_priority_next;
+      group_open_q <= group_open_next;
+      merge_favour_q <= (group_open_next == 2'b10) | ((group_open_next != 2'b01) & merge_priority_next);
     end
   end
 
@@ -421,9 +442,17 @@ module wru_tile_ports
   assign bist_fail_macro = bist_fail_macro_q;
   assign bist_fail_addr = bist_fail_addr_q;
 
-  // credit counters stay within their start values
+  // credit counters stay within their start values once a reset has acted;
+  // before the first reset a gate-level start state may hold any count, so
+  // the flag that arms the checks starts clear and feeds nothing else
+  logic credit_checks_armed;
+
+  initial credit_checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      credit_checks_armed <= 1'b1;
+    end else if (credit_checks_armed) begin
       assert (merge_credits_q <= MERGE_COUNT_W'(MERGE_CREDITS));
       assert (spill_credits_q <= SPILL_COUNT_W'(SPILL_UP_CREDITS));
     end
