@@ -52,6 +52,9 @@ wru_tile_SUPPLY_LAYER = $(TILE_SUPPLY_LAYER)
 wru_tile_CLOCK_LAYERS = $(TILE_CLOCK_LAYERS)
 wru_tile_SCAN_FIRST = 0
 wru_tile_TAP_HALO = 2
+wru_tile_ECO_ROUNDS = 4
+# setup slack that the ECO on the routed database aims for (ps)
+ECO_SETUP_MARGIN = 4
 wru_tile_BLACKBOX =
 wru_tile_BLOCK_LEFS =
 wru_tile_BLOCK_LIBS =
@@ -63,6 +66,7 @@ wru_SUPPLY_LAYER = $(lastword $(TOP_SUPPLY_LAYERS))
 wru_CLOCK_LAYERS = $(TOP_CLOCK_LAYERS)
 wru_SCAN_FIRST = 48
 wru_TAP_HALO = 5
+wru_ECO_ROUNDS = 0
 wru_BLACKBOX = wru_tile
 wru_BLOCK_LEFS = $(BUILD)/wru_tile/wru_tile.lef
 wru_BLOCK_LIBS = $(BUILD)/wru_tile/wru_tile_ss.lib
@@ -132,14 +136,29 @@ $(BUILD)/$(1)/7_routed.hash: $(BUILD)/$(1)/6_global_route.odb $(routed_inputs) f
 $(BUILD)/$(1)/7_routed.odb: $(BUILD)/$(1)/7_routed.hash
 	$(routed_env) $$(call run_stage,$(1),7_routed,6_global_route,detail_route)
 
-$(BUILD)/$(1)/8_final.hash: $(BUILD)/$(1)/7_routed.odb $(routed_inputs) flow/finish.tcl flow/report_clock.tcl flow/netlist.tcl FORCE
+# the ECO stage repairs the last misses on the routed database; a level
+# with no ECO rounds passes the routed database through unchanged
+$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/7_routed.odb $(routed_inputs) flow/eco.tcl FORCE
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env) $($(1)_ECO_ROUNDS) $(ECO_SETUP_MARGIN))
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash
+	if [ "$($(1)_ECO_ROUNDS)" -gt 0 ]; then \
+	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env) $$(call run_stage,$(1),7_eco,7_routed,eco); \
+	else \
+	  cp $(BUILD)/$(1)/7_routed.odb $$@ && cp $(BUILD)/$(1)/7_routed.def $(BUILD)/$(1)/7_eco.def \
+	    && cp $(BUILD)/$(1)/7_routed.drc.rpt $(BUILD)/$(1)/7_eco.drc.rpt \
+	    && { echo "no ECO rounds at this level: 7_routed passed through, its log follows"; \
+	         cat $(BUILD)/$(1)/7_routed.log; } > $(BUILD)/$(1)/7_eco.log; \
+	fi
+
+$(BUILD)/$(1)/8_final.hash: $(BUILD)/$(1)/7_eco.odb $(routed_inputs) flow/finish.tcl flow/report_clock.tcl flow/netlist.tcl FORCE
 	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
 
 $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.hash
-	$(routed_env) $$(call run_stage,$(1),8_final,7_routed,finish)
-	STAGE_DB=$(BUILD)/$(1)/7_routed.odb NETLIST_OUT=$(BUILD)/$(1)/final.v $(call stage_env,$(1)) $(routed_env) \
+	$(routed_env) $$(call run_stage,$(1),8_final,7_eco,finish)
+	STAGE_DB=$(BUILD)/$(1)/7_eco.odb NETLIST_OUT=$(BUILD)/$(1)/final.v $(call stage_env,$(1)) $(routed_env) \
 	  $$(call pnr_cmd,flow/netlist.tcl) > $(BUILD)/$(1)/final_netlist.log 2>&1
-	cp $(BUILD)/$(1)/7_routed.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/7_eco.def $(BUILD)/$(1)/final.def
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_final.odb flow/gds.py $($(1)_BLOCK_GDS)
 	GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$$@ GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $($(1)_BLOCK_LEFS)" \
@@ -253,7 +272,7 @@ ci:
 check-routed: check-routed-wru_tile check-routed-wru
 
 check-routed-%: $(BUILD)/%/8_final.odb
-	tclsh scripts/check_routed.tcl $* $(BUILD)/$*/7_routed.log $(BUILD)/$*/8_final.timing.txt
+	tclsh scripts/check_routed.tcl $* $(BUILD)/$*/7_eco.log $(BUILD)/$*/8_final.timing.txt
 
 # a route log with violations and a report with negative hold must fail
 check-routed-bad:

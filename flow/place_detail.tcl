@@ -4,6 +4,10 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/timing.tcl
 set reports $::env(STAGE_OUT)
 
+# a buffer on every data input, placed at its pin, so that no port drives
+# logic inside the block directly (clock inputs keep their trees)
+buffer_ports -inputs
+
 # electrical repair, which also builds the scan_en buffer tree
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,60 @@
+# ECO on the routed database, for the last setup misses: more rounds of repair
+# on extracted parasitics, with the router patching only what the repair
+# touched, and then capture registers that still lie within the margin take
+# their SLVT twin, which has the same footprint and pins and so needs no new
+# routing. The routed stage stays as it was, so a change here reruns this
+# stage alone.
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(STAGE_IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/timing.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_OUT)
+set margin $::env(ECO_SETUP_MARGIN)
+
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
+  -setup_margin $margin -hold_margin $::env(HOLD_MARGIN) \
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+
+# Vt swap of capture registers, on the parasitics of the last extraction.
+# A round is taken back if it leaves hold below its margin.
+proc worst {min_max} {
+  return [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]
+}
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} { return NULL }
+  return [[ord::get_db] findMaster $twin]
+}
+set log [open $reports.swap.txt w]
+puts $log "before: setup [worst max] hold [worst min]"
+for {set round 1} {$round <= 4} {incr round} {
+  set done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max $margin -sort_by_slack] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {$cell eq ""} { continue }
+    set inst [sta::sta_to_db_inst $cell]
+    set twin [slvt_twin $inst]
+    if {$twin eq "NULL"} { continue }
+    lappend done [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  if {$done eq {}} { break }
+  set hold [worst min]
+  if {$hold < $::env(HOLD_MARGIN)} {
+    foreach pair $done { [lindex $pair 0] swapMaster [lindex $pair 1] }
+    puts $log "round $round: [llength $done] registers, hold $hold below the margin, taken back"
+    break
+  }
+  puts $log "round $round: [llength $done] registers to SLVT, setup [worst max] hold $hold"
+  foreach pair $done { puts $log "  [[lindex $pair 0] getName]" }
+}
+puts $log "after: setup [worst max] hold [worst min]"
+close $log
+
+detailed_route -check_only -output_drc $reports.drc.rpt
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
