@@ -237,7 +237,7 @@ check-floorplan-bad: $(BUILD)/wru_tile/placed.def
 
 # Each level's netlist from its last layout stage must be proved equal to
 # its RTL.
-LAST_STAGE = 7_routed
+LAST_STAGE = 7_eco
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
