@@ -1,6 +1,10 @@
 include = ["signoff/wru.limits.toml", "signoff/wru_sources.toml"]
 design = "designs/wru.json"
 
+# the top is over 200,000 cells with six tile copies: every tool gets three
+# times its time-out
+patience = 3
+
 # the flow's build folder, which another flow run may take with -D build=FOLDER
 [vars]
 build = "build/flow"
