@@ -54,7 +54,7 @@ wru_tile_SCAN_FIRST = 0
 wru_tile_TAP_HALO = 2
 wru_tile_ECO_ROUNDS = 4
 # setup slack that the ECO on the routed database aims for (ps)
-ECO_SETUP_MARGIN = 4
+ECO_SETUP_MARGIN = 12
 wru_tile_BLACKBOX =
 wru_tile_BLOCK_LEFS =
 wru_tile_BLOCK_LIBS =
