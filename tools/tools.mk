@@ -5,7 +5,8 @@ synth_cmd = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_
   gatesyn --run-record $(2)/synth_record.json tools/synth.tcl
 
 # place and route
-pnr_cmd = laypnr -exit -no_splash -threads $(THREADS) $(1)
+# PNR_HOOKS holds the tool's own steps that the layout scripts call by name
+pnr_cmd = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash -threads $(THREADS) $(1)
 
 # pictures and floorplan checks, which read the DEF in OpenROAD
 openroad_cmd = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1)
