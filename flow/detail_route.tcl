@@ -20,10 +20,9 @@ global_connect
 detailed_route -output_drc $reports.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports.antenna.rpt
 
-# repair on extracted parasitics
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+# repair on extracted parasitics, a step of the place-and-route tool's own
+source $::env(PNR_HOOKS)
+repair_on_extraction 3 0 $::env(HOLD_MARGIN) 0
 detailed_route -check_only -output_drc $reports.drc.rpt
 
 write_db $::env(STAGE_OUT).odb

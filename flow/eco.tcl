@@ -13,10 +13,8 @@ set_propagated_clock [all_clocks]
 set reports $::env(STAGE_OUT)
 set margin $::env(ECO_SETUP_MARGIN)
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
-  -setup_margin $margin -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+source $::env(PNR_HOOKS)
+repair_on_extraction $::env(ECO_ROUNDS) $margin $::env(HOLD_MARGIN) 1
 
 # Vt swap of capture registers, on the parasitics of the last extraction.
 # A round is taken back if it leaves hold below its margin.

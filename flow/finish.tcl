@@ -11,7 +11,8 @@ set reports $::env(STAGE_OUT)
 # slow and the fast corner.
 # A layout that the router left with violations is still extracted, so that
 # its timing can be read, and the violations count against it elsewhere.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+source $::env(PNR_HOOKS)
+extract_routed
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
 
