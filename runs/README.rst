@@ -101,3 +101,23 @@ every run), and DRC is the detailed router's count of violations left.
      - 44,081
      - 308,011 (with tiles)
      - 004-full-pass
+   * - 5
+     - ``wru_tile``
+     - GDS, views (after the ECO stage)
+     - +3.2
+     - 0
+     - +6.5
+     - 2,513
+     - 0
+     - 33,615 (with macros)
+     - 005-workload-and-pin-edges
+   * - 5
+     - ``wru``
+     - GDS
+     - -347.8
+     - -178.4
+     - +1.5
+     - 1,107
+     - 0
+     - 308,009 (with tiles)
+     - 005-workload-and-pin-edges
