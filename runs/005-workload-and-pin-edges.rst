@@ -113,8 +113,20 @@ Sign-off, tile
    OPEN  ir           drop/VDD 0.85% (at most 0.5), 5.95 mV at u_collar_8.wdata_q[79]
                       drop/VSS 0.77%, 5.41 mV at clkbuf_leaf_3_clk
    OPEN  mutants      all: 24 of 30 caught, 80% (at least 85); control draw passes
+   ERROR clocks, sdc, constrained, exceptions
+                      openroad had not finished after 60 minutes (func, slow corner audit)
+   SIGNOFF FAIL wru_tile (not signed off): 21 passed; failed: clocks, sdc, constrained,
+                exceptions; open: mutants, ir
+   figures: setup_slack_ns=0.004905 hold_slack_ns=0.005396 power_mw=138.17 synth_cells=97412
 
-TILE_AUDITS
+The whole printout is in ``005-signoff-wru_tile.txt`` and its figures in
+``signoff.csv`` (written by ``--record``). The four timing audits share one
+session of the func mode at the slow corner, which ran past the default
+time-out; the tile's configuration sets ``patience = 3`` since, and has not
+been run with it. An early run on the placed tile passes constrained (26 of
+26) and sdc (29 of 29). The drop with the memory test's activity
+(``signoff/wru_tile_mbist.toml``, ``--only power,ir``) passes power and fails
+ir: VDD 1.11%, VSS 0.78% (``005-signoff-wru_tile_mbist.txt``).
 
 Before the ECO margin was raised, the same run on ``build/flow5`` failed
 slack by 1.74 ps on one path, ``scan_in[0]`` to the SI pin of
@@ -148,7 +160,9 @@ Sign-off, top
    OPEN  mutants      all: 20 of 30 caught, 66.7% (at least 85); control draw passes
    ERROR macros       supply/wru_tile: openroad exited with -9, no output
 
-TOP_MORE
+The run had not ended when work stopped; what it printed is in
+``005-signoff-wru.txt``. Its timing, power, drop, routing, LVS and DRC checks
+had no verdict after more than three hours with ``patience = 3``.
 
 The size check passes now (90,091 synthesized cells, against 93,883 in
 run 4). The supply check of the tile copies was ended by the kernel for

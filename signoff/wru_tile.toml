@@ -1,6 +1,10 @@
 include = "signoff/wru_tile.limits.toml"
 design = "designs/wru_tile.json"
 
+# the func slow-corner timing audit of the routed tile (131,000 cells) ran past
+# the default time-out in run 5: every tool gets three times its time-out
+patience = 3
+
 # the flow's build folder, which another flow run may take with -D build=FOLDER
 [vars]
 build = "build/flow"

@@ -11,17 +11,21 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 ![The tile after routing (run 5): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size with
-no router violation. The sign-off command ran in full on each level (run 5,
-`runs/005-workload-and-pin-edges.rst`). The tile passes every check that had
-printed when the figures were taken but the static drop (0.85% against 0.5%)
-and the mutant rate (80% against 85%); its timing audits had not printed. The
-top misses setup by 348 ps after extraction, and its run was still in its
-timing, power and deck checks when the figures were taken. The figures below
-are from run 5: RTL of commit 43c1f74, the tile's layout from the flow of
-commit e3f4f54 (`build/flow6`), the top's layout from the flow of commit
-0c52682 against the tile views of the same run before its last ECO
-(`build/flow5`). Later commits move the tool-only steps of the layout
-scripts into `tools/` without changing what they do.
+no router violation. The sign-off command ran in full on the tile (run 5,
+`runs/005-workload-and-pin-edges.rst`, printout in
+`runs/005-signoff-wru_tile.txt`): SIGNOFF FAIL with 21 checks passed, among
+them slack (54 of 54), drc, lvs, power, gate-level runs and coverage; the
+four timing audits ran past their time-out (no verdict), and the static drop
+(0.85%, and 1.11% with the memory test's activity, against 0.5%) and the
+mutant rate (80% against 85%) are open. The top misses setup by 348 ps after
+extraction; its sign-off run had not ended after more than three hours, and
+passed every check that had printed but mutants (open) and a supply check
+that was killed for memory. The figures below are from run 5: RTL of commit
+43c1f74, the tile's layout from the flow of commit e3f4f54 (`build/flow6`),
+the top's layout from the flow of commit 0c52682 against the tile views of
+the same run before its last ECO (`build/flow5`). Later commits move the
+tool-only steps of the layout scripts into `tools/` without changing what
+they do, and give the tile's sign-off three times its time-outs.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The one
@@ -35,7 +39,7 @@ the outlines are unchanged.
 |---|---|---|---|
 | Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +3.24 ps; top -347.8 ps | tile met, top open |
 | Hold after extraction, fast corner | slack at least 0 | tile +6.45 ps; top +1.54 ps | met |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (func, shift, mbist at slow and fast); top: not printed in run 5 | tile met, top open |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (func, shift, mbist at slow and fast; worst setup +4.9 ps, hold +5.4 ps); top: not printed in run 5 | tile met, top open |
 | Router violations | none | tile 0; top 0 | met |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 4,000 (`workload`, seeds 1 to 13); one-row and eight-row groups 4,000 (`short`) | met |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
@@ -49,7 +53,7 @@ the outlines are unchanged.
 | Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func: VDD 0.85%, VSS 0.77%; tile mbist and top: not printed in run 5 | open |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func: VDD 0.85%, VSS 0.77%; tile mbist: VDD 1.11%, VSS 0.78%; top: not printed in run 5 | open |
 | Coverage, lines and branches | 90% at each level | sign-off's coverage check passes at both levels | met |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | tile 24 of 30 (80%), top 20 of 30 (66.7%); control draws pass | open |
 | Gate-level runs | every bench run on both netlists, random starts | pass at both levels (24 of 24 each) | met |
@@ -66,15 +70,16 @@ Every miss stands in `signoff/pending` with its figure. In short:
   land on the top's registers. On that latency the 5% OCV costs about 100 ps
   between branches, and setup after extraction misses by 348 ps on the spill
   outputs, the spill port and the register block.
-- The tile's static drop is 0.85% against 0.5%: its M5 straps are 5.4 um
-  apart. The top's drop and the MBIST-mode drop had not printed.
+- The tile's static drop is 0.85% in func and 1.11% with the memory test's
+  activity, against 0.5%: its M5 straps are 5.4 um apart. The top's drop had
+  not printed.
 - Mutants: 6 survivors in the tile and 10 at the top (listed in run 5's
   record) need tests that catch them.
 - The unit is more than twice its cell estimate, so the scan chains are about
   twice their limit.
 - The top's run in run 5 lost its supply check of the tile copies to the
   machine's memory (another run shared it); the tile's timing audits (SDC,
-  clocks, constraints, exceptions) had not printed.
+  clocks, constraints, exceptions) ran past their 60-minute time-out.
 - Flat timing and clock levels across both levels were not run again on run 5.
 
 ## Building
