@@ -86,7 +86,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 | Command | What it does |
 |---|---|
-| `make flow` | both levels from synthesis to GDS: floorplan, grid, scan swap, placement, scan stitching, clock trees, routing, extraction, GDS; the tile's LEF and a timing model per corner between them |
+| `make flow` | both levels from synthesis to GDS: floorplan, grid, scan swap, placement, scan stitching, clock trees, routing, ECO on the routed database, extraction, GDS; the tile's LEF and a timing model per corner between them |
 | `make pictures` | pictures of both placed levels |
 | `make check-routed` | no router violation and no negative slack at either routed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, and no unknown control output after reset (four-state simulation) |
