@@ -160,9 +160,11 @@ Sign-off, top
    OPEN  mutants      all: 20 of 30 caught, 66.7% (at least 85); control draw passes
    ERROR macros       supply/wru_tile: openroad exited with -9, no output
 
-The run had not ended when work stopped; what it printed is in
-``005-signoff-wru.txt``. Its timing, power, drop, routing, LVS and DRC checks
-had no verdict after more than three hours with ``patience = 3``.
+The kernel ended the run for memory (its process at 16 GB) about an hour
+after it started, while the tile's run and the project's floorplan checks
+shared the machine's 47 GB; what it printed is in ``005-signoff-wru.txt``. Its
+timing, power, drop, routing, LVS and DRC checks have no verdict from run 5,
+and the top needs a sign-off run with the machine to itself.
 
 The size check passes now (90,091 synthesized cells, against 93,883 in
 run 4). The supply check of the tile copies was ended by the kernel for

@@ -18,9 +18,11 @@ them slack (54 of 54), drc, lvs, power, gate-level runs and coverage; the
 four timing audits ran past their time-out (no verdict), and the static drop
 (0.85%, and 1.11% with the memory test's activity, against 0.5%) and the
 mutant rate (80% against 85%) are open. The top misses setup by 348 ps after
-extraction; its sign-off run had not ended after more than three hours, and
-passed every check that had printed but mutants (open) and a supply check
-that was killed for memory. The figures below are from run 5: RTL of commit
+extraction; its sign-off run was ended by the kernel for memory about an hour
+in, while the tile's run and the project's own checks shared the machine,
+after every check it had printed passed but mutants (open) and a supply check
+killed the same way; its timing, power, drop, routing and deck checks have no
+verdict from run 5. The figures below are from run 5: RTL of commit
 43c1f74, the tile's layout from the flow of commit e3f4f54 (`build/flow6`),
 the top's layout from the flow of commit 0c52682 against the tile views of
 the same run before its last ECO (`build/flow5`). Later commits move the
@@ -77,8 +79,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   record) need tests that catch them.
 - The unit is more than twice its cell estimate, so the scan chains are about
   twice their limit.
-- The top's run in run 5 lost its supply check of the tile copies to the
-  machine's memory (another run shared it); the tile's timing audits (SDC,
+- The top's sign-off run in run 5 was ended by the kernel for memory (it
+  shared the machine with the tile's run and the own checks) before its
+  timing, power, drop, routing and deck checks; it needs a run of its own; the tile's timing audits (SDC,
   clocks, constraints, exceptions) ran past their 60-minute time-out.
 - Flat timing and clock levels across both levels were not run again on run 5.
 
