@@ -205,8 +205,11 @@ Own checks
    * - ``check-x``
      - PASS on the RTL and the routed netlists of both levels
    * - ``check-levels``
-     - not run on run 5 (stopped for memory, see the top's sign-off)
+     - SLVT share PASS (tile 14.07%, top 11.50%, unit 13.52%); flat timing FAIL
+       (func setup -356.7 ps at 4,303 ends, hold -1,546 ps at 2 ends, shift
+       hold -4,454 ps at 463 ends, all inside the top); clock levels FAIL (tile
+       means up to 35.6 ps after the top's against 30, skew within 60 ps)
 
-``check-scan`` and ``check-x`` ran on ``build/flow5`` (the top with the tile
+``check-scan``, ``check-x`` and ``check-levels`` (run alone, after a first try was stopped for memory) ran on ``build/flow5`` (the top with the tile
 before its last ECO, which changed only register Vt).
 

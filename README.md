@@ -48,8 +48,8 @@ the outlines are unchanged.
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,428 | met |
 | Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 90,091 synthesized; sign-off's size check passes (it leaves buffers and ties aside) | met |
 | Unit size | about 300,000 cells, 96 macros | 674,659 synthesized cells, 96 macros | open (over twice the estimate) |
-| SLVT share | at most 25% at each level and over the unit | tile 14.1%, top 11.5% after routing (run 4 unit figure 16.1%) | met |
-| Flat timing across both levels, every mode | no negative slack | not run again on run 5; run 4: func setup -522.9 ps, shift hold -4,197 ps, inside the top | open |
+| SLVT share | at most 25% at each level and over the unit | tile 14.1%, top 11.5%, unit 13.5% after routing (`make check-levels`) | met |
+| Flat timing across both levels, every mode | no negative slack | func setup -356.7 ps, shift hold -4,454 ps, all inside the top (`make check-levels`, run 5) | open |
 | Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,880; every chain shifts (`make check-scan`) | open |
 | SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 76.2 ps fast, 140.8 ps slow (least over the 16 SRAMs) | met |
 | Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
@@ -83,7 +83,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
   shared the machine with the tile's run and the own checks) before its
   timing, power, drop, routing and deck checks; it needs a run of its own; the tile's timing audits (SDC,
   clocks, constraints, exceptions) ran past their 60-minute time-out.
-- Flat timing and clock levels across both levels were not run again on run 5.
+- Flat timing across both levels fails inside the top (-356.7 ps setup, shift hold -4,454 ps), and the tiles' mean clock latency sits up to 35.6 ps after the top's against 30.
 
 ## Building
 
