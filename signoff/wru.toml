@@ -5,6 +5,10 @@ design = "designs/wru.json"
 # times its time-out
 patience = 3
 
+# reg_clk is clk divided by two outside the unit, with rising edges aligned,
+# and paths between the two are timed as synchronous paths
+related_clocks = [["clk", "reg_clk"]]
+
 # the flow's build folder, which another flow run may take with -D build=FOLDER
 [vars]
 build = "build/flow"
@@ -25,6 +29,15 @@ sdc = ["constraints/wru_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/wru.sdc", "constraints/wru_mbist.sdc"]
+
+# The functional SDC cuts scan_in, so its paths into the tiles' scan inputs
+# read as asynchronous. Inside each tile they reach only scan multiplexers,
+# which scan_en = 0 holds in these modes.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data, read only by the tiles' scan multiplexers, which scan_en = 0 holds in the functional and memory test modes"
 
 [[inserted]]
 hold = { scan_en = 0 }
