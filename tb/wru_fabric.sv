@@ -40,6 +40,7 @@ module wru_fabric (
   int unsigned read_latency_min = 2;
   int unsigned read_latency_max = 12;
   longint stall_until = 0;
+  bit read_hold = 0;
   bit write_error_next = 0;
   bit read_error_next = 0;
 
@@ -191,7 +192,7 @@ module wru_fabric (
           read_count = 0;
         end
       end
-      if (!next_rvalid && !stalled() && read_queue.size() > 0 && read_queue[0].due <= cycle) begin
+      if (!next_rvalid && !stalled() && !read_hold && read_queue.size() > 0 && read_queue[0].due <= cycle) begin
         next_rvalid = 1;
         rid <= read_queue[0].id;
         rdata <= load(read_queue[0].address + 40'(32 * read_count));
@@ -206,7 +207,8 @@ module wru_fabric (
       // ready for the next cycle
       awready <= !stalled() && address_queue.size() < QUEUE_LIMIT && ready_draw();
       wready <= !stalled() && address_queue.size() > 0 && ready_draw();
-      arready <= !stalled() && read_queue.size() < QUEUE_LIMIT && ready_draw();
+      // held reads are all taken, so that a waiting read address blocks no write
+      arready <= !stalled() && (read_hold || read_queue.size() < QUEUE_LIMIT) && ready_draw();
     end
   end
 

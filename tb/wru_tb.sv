@@ -358,6 +358,12 @@ module wru_tb;
       stall_cycles++;
   end
 
+  // engines that issued a spill write address
+  bit spill_engine_seen[ENGINES];
+  always @(posedge clk)
+    if (spill_awvalid && spill_awready && spill_awid < ENGINES)
+      spill_engine_seen[spill_awid] = 1;
+
   int unsigned res_ready_percent = 100;
   longint      res_hold_until = 0;
   always @(posedge clk)
@@ -956,6 +962,13 @@ module wru_tb;
       make_group(8, 40);
     pack_all(4, 1);
     measure_rate(window, "eight-row groups");
+    wait_results();
+
+    // small groups of mixed sizes, so the divisor changes while the divider runs
+    commit_query(make_query(FUNCTION_CUME_DIST, 1, 1, 2));
+    for (int g = 0; g < 900; g++)
+      make_group(draw_size(2, 12), 30);
+    pack_all(4, 1);
     wait_idle();
     check_counters();
   endtask
@@ -1300,8 +1313,70 @@ module wru_tb;
     check_counters();
   endtask
 
+  // A group held by its engine keeps the distributor from giving that engine
+  // another, so with read data held back twelve long groups in a row must go to
+  // twelve different engines.
+  task automatic spill_sweep(int unsigned rows);
+    longint start;
+    int unsigned engines;
+    foreach (spill_engine_seen[e])
+      spill_engine_seen[e] = 0;
+    u_fabric.read_hold = 1;
+    for (int g = 0; g < ENGINES; g++) begin
+      make_group(rows, 30);
+      pack_all(4, 1);
+    end
+    wait_sent(60000);
+    start = cycle;
+    forever begin
+      engines = 0;
+      foreach (spill_engine_seen[e])
+        engines += spill_engine_seen[e];
+      if (engines == ENGINES || cycle - start > 4000)
+        break;
+      repeat (16) @(posedge clk);
+    end
+    if (engines != ENGINES)
+      fail($sformatf("%0d long groups with reads held spilled on %0d engines", ENGINES, engines));
+    u_fabric.read_hold = 0;
+    wait_results(60000);
+  endtask
+
+  // With every engine idle the next group goes to the engine the search has
+  // reached, so one group a cycle of twelve offsets gives every engine one.
+  task automatic engine_sweep(int unsigned rows, bit check_error);
+    logic [31:0] data;
+    longint start;
+    for (int offset = 0; offset < ENGINES; offset++) begin
+      wait_idle();
+      repeat (16) @(posedge clk);
+      while (cycle % ENGINES != offset)
+        @(posedge clk);
+      make_group(rows, 30);
+      pack_all(4, 1);
+      if (!check_error)
+        continue;
+
+      // one dropped group sets ERROR.spill_overflow once
+      start = cycle;
+      do begin
+        csr_read(REG_ERROR, data);
+        if (cycle - start > 2000) begin
+          fail("ERROR.spill_overflow not set by a dropped group");
+          break;
+        end
+      end while (!data[0]);
+      csr_write(REG_ERROR, 32'h1);
+      csr_read(REG_ERROR, data);
+      if (data[0])
+        fail($sformatf("ERROR.spill_overflow set again after clearing, group of %0d rows dropped once", rows));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_overflow();
     int unsigned reads_before;
+    int unsigned sweep_rows;
 
     // a half of 1,024 rows drops longer groups
     commit_query(make_query(FUNCTION_CUME_DIST, 1, 1, 1));
@@ -1346,6 +1421,21 @@ module wru_tb;
     wait_spill_start(5000);
     wait_idle();
     csr_expect(REG_DROPPED_ROWS, 32'd1500, '1, "DROPPED_ROWS after a spill at shift 31");
+
+    // every engine spills a group
+    if (!$value$plusargs("sweep_rows=%d", sweep_rows))
+      sweep_rows = 1100;
+    commit_query(make_query(FUNCTION_CUME_DIST, 1, 3, 2));
+    spill_sweep(sweep_rows);
+
+    // every engine drops a group, twice, two descriptors apart
+    commit_spill(40'h01_0000_0000, 5'd16);
+    wait_spill_applied(2000);
+    engine_sweep(1800, 1);
+    engine_sweep(1, 0);
+    engine_sweep(1100, 0);
+    wait_idle();
+    csr_expect(REG_DROPPED_ROWS, 32'd1500 + ENGINES * (1800 + 1100), '1, "DROPPED_ROWS after the engine sweeps");
     check_counters();
   endtask
 
