@@ -1323,7 +1323,9 @@ module wru_tb;
       spill_engine_seen[e] = 0;
     u_fabric.read_hold = 1;
     for (int g = 0; g < ENGINES; g++) begin
-      make_group(rows, 30);
+      // Distinct keys give more peer ends than the engine's store holds, so
+      // the peer ends too are read back before their use.
+      make_group(rows, 0);
       pack_all(4, 1);
     end
     wait_sent(60000);
@@ -1344,16 +1346,20 @@ module wru_tb;
 
   // With every engine idle the next group goes to the engine the search has
   // reached, so one group a cycle of twelve offsets gives every engine one.
+  task automatic offer_at(int unsigned offset, int unsigned rows, int unsigned tie_percent);
+    wait_idle();
+    repeat (16) @(posedge clk);
+    while (cycle % ENGINES != offset)
+      @(posedge clk);
+    make_group(rows, tie_percent);
+    pack_all(4, 1);
+  endtask
+
   task automatic engine_sweep(int unsigned rows, bit check_error);
     logic [31:0] data;
     longint start;
     for (int offset = 0; offset < ENGINES; offset++) begin
-      wait_idle();
-      repeat (16) @(posedge clk);
-      while (cycle % ENGINES != offset)
-        @(posedge clk);
-      make_group(rows, 30);
-      pack_all(4, 1);
+      offer_at(offset, rows, 30);
       if (!check_error)
         continue;
 
@@ -1377,6 +1383,7 @@ module wru_tb;
   task automatic test_overflow();
     int unsigned reads_before;
     int unsigned sweep_rows;
+    int slot_engines[$];
 
     // a half of 1,024 rows drops longer groups
     commit_query(make_query(FUNCTION_CUME_DIST, 1, 1, 1));
@@ -1436,6 +1443,22 @@ module wru_tb;
     engine_sweep(1100, 0);
     wait_idle();
     csr_expect(REG_DROPPED_ROWS, 32'd1500 + ENGINES * (1800 + 1100), '1, "DROPPED_ROWS after the engine sweeps");
+
+    // Engine 4 has used descriptors 0 to 4 by now, and the offset of 4
+    // reaches it, so a short group and a long one of distinct keys give its
+    // descriptor 6 a peer count above 4,096.
+    commit_spill(40'h02_0000_0000, 5'd20);
+    wait_spill_applied(2000);
+    offer_at(4, 1, 0);
+    foreach (spill_engine_seen[e])
+      spill_engine_seen[e] = 0;
+    offer_at(4, 4100, 0);
+    wait_idle();
+    foreach (spill_engine_seen[e])
+      if (spill_engine_seen[e])
+        slot_engines.push_back(e);
+    if (slot_engines.size() != 1 || slot_engines[0] != 4)
+      fail($sformatf("a long group at offset 4 spilled on engines %p, not on engine 4", slot_engines));
     check_counters();
   endtask
 
