@@ -121,3 +121,23 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 308,009 (with tiles)
      - 005-workload-and-pin-edges
+   * - 6
+     - ``wru_tile``
+     - GDS, views (after the ECO stage)
+     - +12.6
+     - 0
+     - +7.0
+     - 3,999
+     - 0
+     - 33,408 (with macros)
+     - 006-tile-grid-and-top-signoff
+   * - 6
+     - ``wru``
+     - GDS
+     - -361.7
+     - -242.7
+     - +4.5
+     - 1,183
+     - 0
+     - 308,468 (with tiles)
+     - 006-tile-grid-and-top-signoff
