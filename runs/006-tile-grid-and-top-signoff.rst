@@ -107,7 +107,8 @@ of them complete:
    it 52 minutes in, with a 7 GB run of the tile's audits beside it.
 3. On ``build/flow7``, the checks that the second run had not printed,
    ``-j 4``, with every other run on the machine marked as the kernel's first
-   choice to end.
+   choice to end. It was still running after 2 h 10 min, when the session
+   ended.
 
 .. code-block:: text
 
@@ -159,6 +160,19 @@ run on their own:
 
    PASS  power        3 of 3 items
    PASS  ir           2 of 2 items (VDD 0.36%, VSS 0.33%, limit 0.5%)
+
+The four timing audits of that run were still in their func slow-corner
+session (over 60 minutes in run 5 too) when the session ended, so they have
+no verdict again. Before the kernel ended them, the two full runs had passed
+lock, size, placement, design, structure, grid, crossings, equiv and lvs on
+``build/flow7``. The tile's mutant draw with the new bench passes (``--only
+mutants``, 27 of 30). The drop with the memory test's activity
+(``signoff/wru_tile_mbist.toml``, ``--only power,ir``) was started on the new
+grid, and the kernel ended its simulator build for memory, so its figure is
+still run 5's (VDD 1.11%, on the old grid).
+
+The printouts are in ``006-signoff-wru_tile.txt`` and
+``006-signoff-wru.txt``.
 
 Mutants
 -------
@@ -238,3 +252,44 @@ The worst shift hold ends are the gating checks of the clock multiplexer's
 OA222 cells, where ``clk`` and ``reg_clk`` meet ``test_clk`` as data; the
 worst func hold ends (2) are of the same kind. Sign-off's own shift timing
 had not printed when the run ended, so whether it sees them too is not known.
+
+Run 3 printed PASS for placement (4 of 4) and power (4 of 4), and was in its
+drop analysis when the session ended; its slack, electrical, routing, LVS,
+drop and audit verdicts have not printed. Its power note says that the tile
+copies count only what their Liberty views and ``power.macro_mw`` state, and
+the tile's timing views carry no power, so the top's power and drop leave the
+six tiles out. The top's configuration needs the tile's own figure (138.17 mW
+in run 5's tile run) under ``power.macro_mw`` before its drop means anything.
+These are the worst slacks of sign-off's timing sessions that run 3 had
+written (the fast-corner sessions had not finished):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - func, slow
+     - -357.8
+     - +13.9
+   * - func, typical
+     - -240.2
+     - +9.8
+   * - mbist, slow
+     - -357.8
+     - +13.9
+   * - shift, slow
+     - +5,459.9
+     - -418.6
+   * - shift, typical
+     - +5,840.0
+     - -332.2
+
+The shift misses run from the register block's staging registers on the
+``reg_clk`` tree to its active registers on the core tree, both carrying
+``test_clk`` through the clock multiplexer. The launch reaches its register
+through the multiplexer and six buffers, and the capture through about
+twenty, so the capture clock is about 400 ps late. In func the ``reg_clk``
+tree's root delay evens the two, but in shift the multiplexer comes after
+it. Balancing the two trees below the multiplexer is the next flow change at
+the top.

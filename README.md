@@ -21,7 +21,8 @@ had not finished in run 6.
 
 At the top, every check that sign-off printed in run 6 passes but mutants
 (24 of 30 against 26): lock, size, design, structure, equiv, rtl, gate-level
-runs, bench, coverage, crossings, grid, placement and macros. Sign-off's
+runs, bench, coverage, crossings, grid, placement, macros and power (which
+leaves the six tiles' own power out, since their timing views carry none). Sign-off's
 slow-corner timing session reads func setup -357.8 ps, on the spill outputs,
 the spill port and the register block. The top has not had a complete run
 on this 47 GB machine: its DRC deck needs about 14 hours on four cores, and
@@ -78,6 +79,11 @@ Every miss stands in `signoff/pending` with its figure. In short:
   windows (about 14 hours on four cores), and sign-off's own process reached
   41.6 GB in run 6, when the kernel ended it. Its timing verdict, power, drop,
   routing, LVS and the timing audits have not printed.
+- The top's power and drop count no power inside the tiles: the top's
+  configuration needs the tile's own figure under `power.macro_mw`.
+- In shift mode the register block misses hold by 419 ps: the `reg_clk`
+  tree's balance delay sits ahead of the clock multiplexer, so `test_clk`
+  reaches the register tree about 400 ps before the core tree.
 - Mutants at the top: 24 of 30 against 26. The six survivors change no
   output, or only delay a result by a beat, or need 2^29 rows (listed in
   `signoff/pending`).
