@@ -96,9 +96,56 @@ if {[llength $macro_pins]} {
 # taken over the slow and the fast corner together, since the delay buffers
 # and the tree's wires do not scale alike between corners. The core tree is the longer one at the top, because the
 # tiles' own trees must start early enough to land on the top's registers.
+# The delay goes below the clock multiplexer that selects test_clk, so that
+# the register tree keeps it in the test modes too, where test_clk drives
+# both trees (run 6: shift hold -418.6 ps at sign-off's slow corner, with the
+# delay ahead of the multiplexer). The multiplexer is the first cell on the
+# way from the port that test_clk also reaches within a few cells; the delay
+# drives that cell's loads.
+proc cells_after {port levels} {
+  set found {}
+  set pins [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  for {set level 0} {$level < $levels && [llength $pins]} {incr level} {
+    set next {}
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[info exists seen($name)]} continue
+      set seen($name) 1
+      lappend found $name
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net eq ""} continue
+        lappend next {*}[get_pins -of_objects $net -filter "direction == input"]
+      }
+    }
+    set pins $next
+  }
+  return $found
+}
+
+proc clock_select_loads {port select_port} {
+  set reached [cells_after $select_port 6]
+  set pins [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength $pins] != 1} {
+      error "$port: [llength $pins] loads before the clock multiplexer, expected one"
+    }
+    set cell [get_cells -of_objects $pins]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[get_full_name $cell] in $reached} {
+      puts "$port: clock multiplexer [get_full_name $cell] ([get_name [get_lib_cells -of_objects $cell]]), [llength $loads] loads"
+      return $loads
+    }
+    set pins $loads
+  }
+  error "$port: $select_port reaches no cell within 16 cells of the port"
+}
+
 foreach clock [get_clocks -quiet reg_clk] {
   set name [get_name $clock]
-  set stage [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"]
+  set stage [clock_select_loads $name test_clk]
   set stages 0
   set balance {}
   while {$stages < 64} {
