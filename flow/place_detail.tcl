@@ -4,6 +4,20 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/timing.tcl
 set reports $::env(STAGE_OUT)
 
+# The floorplan's port regions hold the port registers near their pins
+# through global placement and are then taken away. The legalizer keeps every
+# cell that is not in a region out of it, and the east pins lie inside the
+# region, so the port buffers, the repair buffers and the clock buffers of
+# the port registers were legalized along the region's north and south edges,
+# 70 um from the pins (run 7 at global route: spill_wstrb[28] crossed the
+# region three times, -472 ps, and the spill port's registers were clocked
+# 100 ps after the core's mean).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  puts "region [$region getName] taken away after global placement ([llength [$region getRegionInsts]] instances)"
+  odb::dbRegion_destroy $region
+}
+
 # a buffer on every data input, placed at its pin, so that no port drives
 # logic inside the block directly (clock inputs keep their trees)
 buffer_ports -inputs
