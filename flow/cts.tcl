@@ -127,18 +127,29 @@ proc cells_after {port levels} {
 proc clock_select_loads {port select_port} {
   set reached [cells_after $select_port 6]
   set pins [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[llength $pins] != 1} {
-      error "$port: [llength $pins] loads before the clock multiplexer, expected one"
+  for {set depth 0} {$depth < 16 && [llength $pins]} {incr depth} {
+    # the tree builder may have buffered the port's net up to the multiplexer,
+    # which can take the clock on several pins (an OA222)
+    set names {}
+    foreach load_cell [get_cells -of_objects $pins] { lappend names [get_full_name $load_cell] }
+    set names [lsort -unique $names]
+    set muxes {}
+    foreach name $names { if {$name in $reached} { lappend muxes $name } }
+    if {[llength $muxes] > 1} {
+      error "$port: $select_port reaches [llength $muxes] cells on the way from the port: $muxes"
     }
-    set cell [get_cells -of_objects $pins]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {[get_full_name $cell] in $reached} {
-      puts "$port: clock multiplexer [get_full_name $cell] ([get_name [get_lib_cells -of_objects $cell]]), [llength $loads] loads"
-      return $loads
+    set next {}
+    foreach name $names {
+      set cell [get_cells $name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      if {$name in $muxes} {
+        puts "$port: clock multiplexer $name ([get_name [get_lib_cells -of_objects $cell]]), [llength $loads] loads"
+        return $loads
+      }
+      lappend next {*}$loads
     }
-    set pins $loads
+    set pins $next
   }
   error "$port: $select_port reaches no cell within 16 cells of the port"
 }
