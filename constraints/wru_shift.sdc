@@ -32,7 +32,11 @@ set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max $outside_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# the functional clocks are idle in shift mode and stop at the clock muxes, so
-# they are held as plain inputs of the shift clock
+# The functional clocks are idle in shift mode and stop at the clock muxes.
+# They are held low, since as toggling inputs they would gate test_clk at the
+# multiplexers' OR term, a clock gating check that no stopped clock has (run 7,
+# flat timing: hold -4,509 ps at both multiplexers). Their port budgets stay
+# for the checks that read every input's delays.
+set_case_analysis 0 [get_ports {clk reg_clk}]
 set_input_delay {*}$outside -max $outside_budget [get_ports {clk reg_clk}]
 set_input_delay {*}$outside -min 20 [get_ports {clk reg_clk}]
