@@ -17,6 +17,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The top's cells see a tile output's slew only through the view, so the
+# tile drives its pins well inside their 320 ps limit (run 7: 34 tile
+# outputs reached the top's buffers at up to 371 ps).
+set_max_transition 250 [all_outputs]
 
 # every tile port is registered inside the tile, and the spine stage on the
 # other side is a flop too, so the wire and buffers outside the tile get 60%
