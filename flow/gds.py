@@ -53,6 +53,9 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.is_top():
         cell.prune_cell()
 
-layout.write(out_file)
+# no timestamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"wrote {out_file}: {len(placed)} cells placed, {len(found)} from libraries, "
       f"{len(placed & set(empty_cells))} empty")
