@@ -364,6 +364,31 @@ module wru_tb;
     if (spill_awvalid && spill_awready && spill_awid < ENGINES)
       spill_engine_seen[spill_awid] = 1;
 
+  // results of one group, by its row IDs: how many, the cycles of the first
+  // and the last, and how many results of other groups left between them
+  logic [31:0] watch_first_id;
+  int unsigned watch_rows = 0;
+  int unsigned watch_seen;
+  int unsigned watch_others;
+  longint      watch_first_cycle;
+  longint      watch_last_cycle;
+  always @(posedge clk) begin
+    if (watch_rows > 0 && res_valid && res_ready) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (res_mask[lane]) begin
+          if (res_data[RESULT_W*lane +: ID_W] - watch_first_id < watch_rows) begin
+            if (watch_seen == 0)
+              watch_first_cycle = cycle;
+            watch_last_cycle = cycle;
+            watch_seen++;
+          end else if (watch_seen > 0 && watch_seen < watch_rows) begin
+            watch_others++;
+          end
+        end
+      end
+    end
+  end
+
   int unsigned res_ready_percent = 100;
   longint      res_hold_until = 0;
   always @(posedge clk)
@@ -969,6 +994,40 @@ module wru_tb;
     for (int g = 0; g < 900; g++)
       make_group(draw_size(2, 12), 30);
     pack_all(4, 1);
+
+    // One tile's result lane beside single results of other tiles. A lane
+    // carries a result a cycle (doc/plan.rst, Credits and descriptors), and
+    // an engine that is not ingesting emits at least one row a cycle (Emission
+    // rate), so an ended group of 1,000 rows leaves at a row a cycle while the
+    // merger, which takes up to four results a cycle, also takes one-row groups
+    // offered every sixth cycle. Those go to other engines; one that shared the
+    // lane would cost a cycle, and 950 leaves room for 50 of the 167 that leave
+    // meanwhile. Offset 8 puts the long group on engine 8 (tile s1) with the
+    // present search, and the single results then meet it in the merger's pick
+    // from turn 5.
+    commit_query(make_query(FUNCTION_NTILE, 5, 0, 0));
+    watch_first_id = next_id;
+    watch_seen = 0;
+    watch_others = 0;
+    watch_rows = 1000;
+    offer_at(8, watch_rows, 30);
+    for (int g = 0; g < 220; g++) begin
+      make_group(1, 0);
+      push_beat(1, g == 219, 5);
+    end
+    wait_results();
+    if (watch_seen != watch_rows) begin
+      fail($sformatf("%0d results of a group of %0d rows seen", watch_seen, watch_rows));
+    end else begin
+      automatic longint lane_cycles = watch_last_cycle - watch_first_cycle + 1;
+      automatic longint lane_rate = 1000 * longint'(watch_rows) / lane_cycles;
+      note($sformatf("a group of %0d rows left in %0d cycles (%0d rows per 1,000 cycles) beside %0d other results",
+                     watch_rows, lane_cycles, lane_rate, watch_others));
+      if (lane_rate < 950)
+        fail($sformatf("a group of %0d rows left at %0d rows per 1,000 cycles beside %0d single results of other groups",
+                       watch_rows, lane_rate, watch_others));
+    end
+    watch_rows = 0;
     wait_idle();
     check_counters();
   endtask
