@@ -994,6 +994,8 @@ module wru_tb;
     for (int g = 0; g < 900; g++)
       make_group(draw_size(2, 12), 30);
     pack_all(4, 1);
+    // the small groups drain under their own query first
+    wait_idle();
 
     // One tile's result lane beside single results of other tiles. A lane
     // carries a result a cycle (doc/plan.rst, Credits and descriptors), and
