@@ -53,6 +53,11 @@ model = ["models/wru_sim_fault.sv", "models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["models/wru_sim_fault.sv", "models/fakeram7_256x32.sv"]
 
+# each tile copy draws the tile's own sign-off power (run 7, 137.68 mW in
+# func), which its timing views do not carry
+[power]
+macro_mw.wru_tile = 137.68
+
 [[macro]]
 name = "wru_tile"
 lef = "$build/wru_tile/wru_tile.lef"
