@@ -141,3 +141,23 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 308,468 (with tiles)
      - 006-tile-grid-and-top-signoff
+   * - 7
+     - ``wru_tile``
+     - GDS, views (after the ECO stage)
+     - +3.8
+     - 0
+     - +6.7
+     - 4,088
+     - 0
+     - 33,571 (with macros)
+     - 007-top-ports-and-tile-outputs
+   * - 7
+     - ``wru``
+     - GDS
+     - -107.5
+     - -67.1
+     - +4.2
+     - 692
+     - 0
+     - 310,175 (with tiles)
+     - 007-top-ports-and-tile-outputs
