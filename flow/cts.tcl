@@ -34,6 +34,35 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# clock port buffers
+# A clock port whose net reaches other cells than clock buffers gets a buffer
+# at its pin, which drives all that the port drove: the tree builder starts
+# below the top's test-clock multiplexers, so clk and reg_clk went straight
+# into them (run 7: sign-off's electrical check found both with no buffer).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if {$port eq ""} continue
+    set name [get_full_name $port]
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set others 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $load]]]
+      if {![regexp {^(BUF|INV|HB)} $cell]} { incr others }
+    }
+    if {!$others} continue
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net $net -location [list $x $y] \
+      -buffer_name ${name}_port -net_name ${name}_port]
+    set_dont_touch $buffer
+    puts "$name: port buffer [$buffer getName] at $x $y, ahead of $others cells that are not clock buffers"
+  }
+}
+
 # SRAM branch
 # The SRAMs get a tree of their own from the clock port, built after the
 # register tree, so their clock pins lead the collar registers. Delay buffers

@@ -22,6 +22,39 @@ foreach region [$block getRegions] {
 # logic inside the block directly (clock inputs keep their trees)
 buffer_ports -inputs
 
+# Each data input now drives one buffer, which is kept from here on. The
+# repair below would otherwise take out a buffer that global placement had
+# put on a port's net and that buffer_ports had therefore passed over, and
+# leave the port driving logic (run 7: 194 inputs of the top, row_id[109]
+# among them). The buffer itself is held, not the port's net, so that the
+# repair may still buffer and size what follows it (run 8: with the nets held
+# instead, the top's worst placed path ran through such a net).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set held 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    puts "port $name: [llength $loads] loads, no single buffer to keep"
+    continue
+  }
+  set buffer [get_cells -of_objects $loads]
+  set cell [get_name [get_lib_cells -of_objects $buffer]]
+  if {![regexp {^(BUF|HB)} $cell]} {
+    puts "port $name: drives $cell, no buffer to keep"
+    continue
+  }
+  set_dont_touch $buffer
+  incr held
+}
+puts "input port buffers kept: $held"
+
 # electrical repair, which also builds the scan_en buffer tree
 estimate_parasitics -placement
 repair_design
