@@ -52,33 +52,6 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach pair $done { puts $log "  [[lindex $pair 0] getName]" }
 }
 
-# Vt swap of the data path's cells, for ends whose capture register is
-# SLVT already (run 7: the tile's collar address paths, -3.0 ps once the
-# output buffers took their room).
-for {set round 1} {$round <= 4} {incr round} {
-  set done {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} { continue }
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
-      set twin [slvt_twin $inst]
-      if {$twin eq "NULL"} { continue }
-      lappend done [list $inst [$inst getMaster]]
-      $inst swapMaster $twin
-    }
-  }
-  if {$done eq {}} { break }
-  set hold [worst min]
-  if {$hold < $::env(HOLD_MARGIN)} {
-    foreach pair $done { [lindex $pair 0] swapMaster [lindex $pair 1] }
-    puts $log "path round $round: [llength $done] cells, hold $hold below the margin, taken back"
-    break
-  }
-  puts $log "path round $round: [llength $done] cells to SLVT, setup [worst max] hold $hold"
-  foreach pair $done { puts $log "  [[lindex $pair 0] getName]" }
-}
 puts $log "after: setup [worst max] hold [worst min]"
 close $log
 
