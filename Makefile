@@ -187,7 +187,7 @@ $(BUILD)/wru_tile/wru_tile_ff.lib: $(BUILD)/wru_tile/abstract.hash
 # which is made again whenever the top's floorplan changes.
 power-sources: $(BUILD)/wru/2_floorplan.odb scripts/power_sources.tcl
 	SOURCES_DEF=$(BUILD)/wru/2_floorplan.def SOURCES_OUT=signoff/wru_sources.toml \
-	  BUMP_PITCH=$(BUMP_PITCH) BLOCK_LEFS="$(wru_BLOCK_LEFS)" \
+	  BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_POINT_STEP=$(BUMP_POINT_STEP) BLOCK_LEFS="$(wru_BLOCK_LEFS)" \
 	  $(call openroad_cmd,scripts/power_sources.tcl) > $(BUILD)/wru/power_sources.log 2>&1 \
 	  || { tail -20 $(BUILD)/wru/power_sources.log; exit 1; }
 .PHONY: power-sources

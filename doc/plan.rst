@@ -467,9 +467,11 @@ on them is an estimate too.
 
 The tile is fed at its M6 supply pins. The top is fed from the stacked die's
 supply bumps, on a 50 um grid over the whole unit with VDD and VSS in
-alternate columns, each over the nearest M9 strap of its rail.
-The sign-off configuration takes one feed point a bump, generated from the
-top's floorplan (``make power-sources``).
+alternate columns. Each bump lands on a 16 um square pad, centred on the
+nearest M9 strap of its rail, and the pad meets every strap of that rail
+that it covers along the pad's height. The sign-off configuration takes feed
+points every 4 um along those straps under each pad, generated from the
+top's floorplan (``make power-sources``); run 7 took one point a bump.
 
 Timing budgets
 --------------

@@ -13,6 +13,9 @@ MACRO_CLOCK_WINDOW = 60
 
 # supply bumps over the top, for its sign-off drop analysis (um)
 BUMP_PITCH = 50
+# each bump's pad, square, and the spacing of the feed points along the straps under it (um)
+BUMP_PAD = 16
+BUMP_POINT_STEP = 4
 CLOCK_BALANCE_DELAY = BUFx2_ASAP7_75t_L
 # buffer at a clock port that meets logic before the tree
 CLOCK_PORT_BUFFER = BUFx4f_ASAP7_75t_L
