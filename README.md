@@ -10,34 +10,26 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![The tile after routing (run 6): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
-**Status: the tile is signed off, the top is not.** Both levels were rebuilt from synthesis to GDS
-in run 7 (`runs/007-top-ports-and-tile-outputs.rst`), with no router
-violation at either level. The tile's full sign-off run on that layout
-(`runs/007-signoff-wru_tile.txt`) ends in **SIGNOFF PASS**: all 27 checks
-pass, among them slack (54 of 54), drc, lvs, the static drop, mutants,
-gate-level runs, coverage and the four timing audits, which finished for the
-first time. The run took 2 h 36 min on 6 cores. The drop with the memory test's activity passes
-too (VDD 0.449%, VSS 0.338% against 0.5%).
+**Status: the tile is signed off, the top is not.** Run 8
+(`runs/008-top-layout-checks-and-port-buffers.rst`) rebuilt both levels with
+the flow of commit f78a199 (`build/flow13`). The tile's full sign-off run on
+that layout (`runs/008-signoff-wru_tile.txt`) ends in **SIGNOFF PASS** (28
+checks pass). At the top, every check has now had a verdict in groups of
+`--only` runs but DRC, which has not been run (1,307 windows, four to five
+hours of the whole machine). On run 7's layout (`build/flow10`) grid,
+macros, power, LVS, routing, levels and the four timing audits pass (the
+routing check needed a 56 GB swap file: sign-off's process peaked at 46.3 GB);
+on `build/flow13` electrical passes (every port buffered), setup misses by
+75.5 ps in func and mbist at the slow corner behind the input ports' budgets
+(hold meets, +4.9 ps), and the static drop is 6.34% (VDD) and 6.04% (VSS)
+against 1.5%. The earlier groups of run 7 (size, design, structure,
+crossings, equiv, rtl, bench, coverage, gate-level runs, corners,
+parasitics, placement) passed on run 7's layout and were not rerun on
+`build/flow13`; the mutant rate is 25 of 30 against 26. goals and record
+need a whole run of the top in one piece, which has not been made.
 
-At the top, sign-off's timing meets every mode and corner but the slow
-corner of func and mbist, where setup misses by 82.9 ps (run 6: 357.8 ps).
-The misses are input ports of the spill port and the distributor, whose
-budgets count from the core clock's mean arrival about 860 ps down the top's
-tree, so the 5% derate on both sides costs about 85 ps. Hold meets in every
-mode (shift at +0.2 ps at worst; run 6 missed by 418.6 ps), and no pin is
-over its slew or load limit (run 6: 349 in the flow). Sign-off's checks of
-the top, run in groups with `--only`, pass for size, design, structure,
-crossings, equiv, rtl, bench, coverage, gate-level runs, corners, parasitics,
-placement and power; electrical fails on 196 ports that reach logic with no
-buffer, and the mutant draw catches 25 of 30 against 26 (the five survivors
-change no output). The drop, routing, LVS, macros, grid and the timing
-audits have no verdict at the top, and its DRC deck (1,307 windows, about
-four hours of the whole machine at run 6's pace of 2.5 minutes a window) has
-not been run.
-
-The figures below are from run 7: RTL of commit 43c1f74, the layout of both
-levels from the flow of commit c83d1f7 (`build/flow10`), and the bench of
-commit 69ae1b5 for the top's mutant rate.
+Figures are from run 8: RTL of commit 43c1f74, the layout of both levels
+from the flow of commit f78a199 (`build/flow13`), unless a row names run 7.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The one
@@ -49,8 +41,8 @@ the outlines are unchanged.
 
 | Target | Limit | Measured (run 7) | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +3.80 ps; top -107.5 ps in the flow, -82.9 ps in sign-off's func session | tile met, top open |
-| Hold after extraction, fast corner | slack at least 0 | tile +6.70 ps; top +4.23 ps | met |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top -63.6 ps in the flow, -75.5 ps in sign-off's func session (run 8) | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top +6.23 ps (run 8) | met |
 | Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (worst setup +4.5 ps, hold +6.5 ps); top: func and mbist setup -82.9 ps at the slow corner, every other mode and corner met, hold +0.2 ps at worst (run 7) | tile met, top open |
 | Router violations | none | tile 0; top 0 | met |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 4,000 (`workload`, seeds 1 to 13); one-row and eight-row groups 4,000 (`short`) | met |
@@ -65,7 +57,7 @@ the outlines are unchanged.
 | Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func: VDD 0.413%, VSS 0.329%; tile mbist: VDD 0.449%, VSS 0.338%; top: no verdict; sign-off's VDD analysis read 8.82% (61.8 mV at 958 mW) before its process was ended for memory (run 7) | tile met, top open |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top VDD 6.34%, VSS 6.04% (run 8; run 7's grid read 8.82% and 11.68%) | tile met, top open |
 | Coverage, lines and branches | 90% at each level | sign-off's coverage check passes at both levels | met |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | tile 27 of 30 (90%), control draw 15 of 20; top 25 of 30 (83.3%), control draw 18 of 20 | tile met, top open |
 | Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7); top 24 of 24 on run 6's netlists, not rerun | tile met, top not rerun |
@@ -77,37 +69,18 @@ the outlines are unchanged.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- The top misses setup on input ports (the spill port's ready and read data
-  inputs, the distributor's row inputs) by up to 82.9 ps at sign-off. Their
-  budgets count from the core clock's mean arrival, about 860 ps down the
-  top's tree at the slow corner, and the 5% derate on both the reference and
-  the capture register costs about 85 ps. The top's tree is that long
-  because the tiles' own trees (390 ps) must start early enough to land on
-  the top's registers; a shorter tile tree, or tiles fed from a branch of
-  their own, is the next change.
-- The top's static drop. With the tiles' own power counted for the first
-  time (137.68 mW a copy), sign-off's VDD analysis read 8.82% against 1.5%,
-  worst at the tile instances and along the top's north edge, before its
-  process was ended for memory. The top's grid, or the way the tiles'
-  current reaches it, needs work.
-- The top has had no complete sign-off run. Its DRC deck has not been run,
-  and sign-off's own process grew to 48.9 GB with the machine to itself and
-  was ended by the kernel in its routing check, twice (run 7; 41.6 GB in
-  run 6), so routing, LVS, macros, grid, levels and the drop have no verdict
-  at the top. This stands as a `tool:` row in `signoff/pending`; no own check
-  stands in yet beyond the router's own count of violations (none). The four
-  timing audits were not run at the top.
-- Ports: 196 of the top's inputs reach logic with no buffer (`clk` and
-  `reg_clk` straight into the clock multiplexers, and 194 data inputs whose
-  buffer the placement repair took out).
-- Mutants at the top: 25 of 30 against 26. The five survivors change no
-  output (listed in `signoff/pending`), and sign-off's own proofs settled
-  none of them.
+- Top setup: -75.5 ps at sign-off (run 8) behind the input ports' budgets,
+  1,160 of 2,242 ends behind `res_ready`; a register stage behind those
+  inputs or a shorter top clock tree is the next change.
+- Top drop: 6.34% / 6.04% against 1.5%. A denser M8 and M9 mesh read 1.94% /
+  1.62% but its via stacks down to M5 cost routing and 73 ps of setup (run 8,
+  trial `build/flow12`); a grid that keeps those stacks is the next step.
+- Top DRC has not been run; the top has had no whole sign-off run in one
+  piece (so goals and record have no verdict), only groups.
+- Mutants at the top: 25 of 30 against 26 (five survivors, argued equivalent).
 - The unit is more than twice its cell estimate, so the scan chains are about
-  twice their limit.
-- Flat timing across both levels fails inside the top: func setup -89.6 ps,
-  and hold by 2.1 to 5.5 ps at input ports whose budgets count from a mean
-  that in flat timing takes in the tiles' registers too.
+  twice their limit; flat timing fails on the top's setup (-63.6 ps) and
+  passes hold in every mode (run 8).
 
 ## Building
 
