@@ -161,3 +161,33 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 310,175 (with tiles)
      - 007-top-ports-and-tile-outputs
+   * - 8
+     - ``wru_tile``
+     - GDS, views (after the ECO stage)
+     - +1.7
+     - 0
+     - +5.6
+     - 4,160
+     - 0
+     - 33,484 (with macros)
+     - 008-top-layout-checks-and-port-buffers
+   * - 8
+     - ``wru``
+     - GDS
+     - -63.6
+     - -57.1
+     - +6.2
+     - 1,471
+     - 0
+     - 308,559 (with tiles)
+     - 008-top-layout-checks-and-port-buffers
+   * - 8 (trial, dense grid)
+     - ``wru``
+     - GDS
+     - -136.4
+     - -148.1
+     - +1.6
+     - 4,149
+     - 0
+     - not kept
+     - 008-top-layout-checks-and-port-buffers
