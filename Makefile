@@ -53,6 +53,7 @@ wru_tile_CLOCK_LAYERS = $(TILE_CLOCK_LAYERS)
 wru_tile_SCAN_FIRST = 0
 wru_tile_TAP_HALO = 2
 wru_tile_ECO_ROUNDS = 4
+wru_tile_ECO_INPUT = 7_routed
 # setup slack that the ECO on the routed database aims for (ps)
 ECO_SETUP_MARGIN = 12
 wru_tile_BLACKBOX =
@@ -67,6 +68,11 @@ wru_CLOCK_LAYERS = $(TOP_CLOCK_LAYERS)
 wru_SCAN_FIRST = 48
 wru_TAP_HALO = 5
 wru_ECO_ROUNDS = 4
+# the top's ECO rounds start from the stage that takes spare hold buffers off
+# (ps of fast-corner hold slack that every path through a removed buffer keeps)
+wru_ECO_INPUT = 7_trim
+HOLD_TRIM_FLOOR = 15
+HOLD_TRIM_ROUNDS = 2
 wru_BLACKBOX = wru_tile
 wru_BLOCK_LEFS = $(BUILD)/wru_tile/wru_tile.lef
 wru_BLOCK_LIBS = $(BUILD)/wru_tile/wru_tile_ss.lib
@@ -138,12 +144,12 @@ $(BUILD)/$(1)/7_routed.odb: $(BUILD)/$(1)/7_routed.hash
 
 # the ECO stage repairs the last misses on the routed database; a level
 # with no ECO rounds passes the routed database through unchanged
-$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/7_routed.odb $(routed_inputs) flow/eco.tcl FORCE
+$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/$($(1)_ECO_INPUT).odb $(routed_inputs) flow/eco.tcl FORCE
 	$$(call stamp,$(call stage_env,$(1)) $(routed_env) $($(1)_ECO_ROUNDS) $(ECO_SETUP_MARGIN))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash
 	if [ "$($(1)_ECO_ROUNDS)" -gt 0 ]; then \
-	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env) $$(call run_stage,$(1),7_eco,7_routed,eco); \
+	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env) $$(call run_stage,$(1),7_eco,$($(1)_ECO_INPUT),eco); \
 	else \
 	  cp $(BUILD)/$(1)/7_routed.odb $$@ && cp $(BUILD)/$(1)/7_routed.def $(BUILD)/$(1)/7_eco.def \
 	    && cp $(BUILD)/$(1)/7_routed.drc.rpt $(BUILD)/$(1)/7_eco.drc.rpt \
@@ -166,6 +172,16 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_final.odb flow/gds.py $($(1)_BLOCK_GDS)
 	  $(PYTHON) flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
+
+# the top's spare hold buffers
+# Hold buffers that the fast corner can spare come off the paths that miss
+# setup, and the router reconnects their nets (flow/hold_trim.tcl).
+$(BUILD)/wru/7_trim.hash: $(BUILD)/wru/7_routed.odb $(call routed_inputs,wru) flow/hold_trim.tcl FORCE
+	$(call stamp,$(call stage_env,wru) $(call routed_env,wru) $(HOLD_TRIM_FLOOR) $(HOLD_TRIM_ROUNDS))
+
+$(BUILD)/wru/7_trim.odb: $(BUILD)/wru/7_trim.hash
+	HOLD_TRIM_FLOOR=$(HOLD_TRIM_FLOOR) HOLD_TRIM_ROUNDS=$(HOLD_TRIM_ROUNDS) $(call routed_env,wru) \
+	  $(call run_stage,wru,7_trim,7_routed,hold_trim)
 
 # tile views for the top
 # Each corner's timing view is written in a session with only that corner
