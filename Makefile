@@ -222,7 +222,13 @@ check-floorplan-%: $(BUILD)/%/placed.def
 # pictures of the placed levels
 picture_env = PICTURE_DEF=$(BUILD)/$(1)/placed.def PICTURE=$(BUILD)/$(1)/placed.png PICTURE_RESOLUTION=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
 
-pictures: $(BUILD)/wru_tile/placed.png $(BUILD)/wru/placed.png $(BUILD)/wru_tile/routed.png $(BUILD)/wru/routed.png
+pictures: $(BUILD)/wru_tile/placed.png $(BUILD)/wru/placed.png $(BUILD)/wru_tile/routed.png $(BUILD)/wru/routed.png $(BUILD)/wru/grid.png
+
+# the top's supply grid in a 36 x 23 um window of the spine's west end, as
+# committed under doc/images
+$(BUILD)/wru/grid.png: $(BUILD)/wru/final.gds flow/grid_picture.py
+	PICTURE_GDS=$(BUILD)/wru/final.gds PICTURE_OUT=$@ PICTURE_WINDOW="150 300 186 323" \
+	  $(PYTHON) flow/grid_picture.py > $(BUILD)/wru/grid_picture.log 2>&1 || { tail -5 $(BUILD)/wru/grid_picture.log; exit 1; }
 
 # routed levels, as committed under doc/images
 routed_picture_env = PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE=$(BUILD)/$(1)/routed.png PICTURE_RESOLUTION=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"
