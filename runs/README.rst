@@ -191,3 +191,33 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - not kept
      - 008-top-layout-checks-and-port-buffers
+   * - 9 (trial, M9 and M8 over the tiles)
+     - ``wru``
+     - GDS
+     - -87.2
+     - -51.6
+     - +6.1
+     - not kept
+     - 0
+     - not kept
+     - 009-top-drc-supply-grid-and-hold-trim
+   * - 9 (grid of abf723d)
+     - ``wru``
+     - GDS
+     - -79.2
+     - -49.7
+     - +4.5
+     - 2,831
+     - 0
+     - not kept
+     - 009-top-drc-supply-grid-and-hold-trim
+   * - 9
+     - ``wru``
+     - GDS
+     - -78.8
+     - -28.0
+     - +4.2
+     - 2,831
+     - 0
+     - 309,493 (with tiles)
+     - 009-top-drc-supply-grid-and-hold-trim

@@ -10,26 +10,34 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![The tile after routing (run 6): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
-**Status: the tile is signed off, the top is not.** Run 8
-(`runs/008-top-layout-checks-and-port-buffers.rst`) rebuilt both levels with
-the flow of commit f78a199 (`build/flow13`). The tile's full sign-off run on
-that layout (`runs/008-signoff-wru_tile.txt`) ends in **SIGNOFF PASS** (28
-checks pass). At the top, every check has now had a verdict in groups of
-`--only` runs but DRC, which has not been run (1,307 windows, four to five
-hours of the whole machine). On run 7's layout (`build/flow10`) grid,
-macros, power, LVS, routing, levels and the four timing audits pass (the
-routing check needed a 56 GB swap file: sign-off's process peaked at 46.3 GB);
-on `build/flow13` electrical passes (every port buffered), setup misses by
-75.5 ps in func and mbist at the slow corner behind the input ports' budgets
-(hold meets, +4.9 ps), and the static drop is 6.34% (VDD) and 6.04% (VSS)
-against 1.5%. The earlier groups of run 7 (size, design, structure,
-crossings, equiv, rtl, bench, coverage, gate-level runs, corners,
-parasitics, placement) passed on run 7's layout and were not rerun on
-`build/flow13`; the mutant rate is 25 of 30 against 26. goals and record
-need a whole run of the top in one piece, which has not been made.
+**Status: the tile is signed off, the top is not.** Run 9
+(`runs/009-top-drc-supply-grid-and-hold-trim.rst`) gave the top a new supply
+grid and bump plan and a layout stage that takes spare hold buffers off its
+failing setup paths, and rebuilt the top with the flow of commit 4497fac
+(`build/flow17`; the tile is run 8's, unchanged). The tile's full sign-off
+run on that tile (`runs/008-signoff-wru_tile.txt`) ends in **SIGNOFF PASS**
+(28 checks pass). At the top, every check has had a verdict in groups of
+`--only` runs, none in one whole run. On `build/flow17`: power, grid,
+macros and electrical pass; LVS and placement pass (the parasitics and corners checks had not ended when this was written); DRC fails on one rule, M7.W.3 (13,983 markers in the sampled windows), in the new grid's via stacks from M5 to M8; setup misses by 59.6 ps in func
+and mbist at the slow corner on 647 ends, behind the spill and row input
+ports' budgets and inside the distributor (hold meets, +6.2 ps); the static
+drop is 1.64% (VDD) and 2.55% (VSS) against 1.5%, all of it at the tile
+instances (run 8: 6.34% and 6.04%). On run 8's layout
+(`build/flow13`), DRC failed on two rules in the old grid's via stacks
+(M6.W.2, V6.S.1-2-3), which the new grid removes. The routing check and the
+four timing audits passed on run 7's layout (`build/flow10`) and
+were not rerun on the new grid; the routing check needs a swap file (46.3 GB
+at its peak). The earlier groups of run 7 (size, design, structure,
+crossings, equiv, rtl, bench, coverage, gate-level runs) passed on run 7's
+layout and, with the RTL unchanged, were not rerun; the mutant rate is 25 of
+30 against 26. goals and record need a whole run of the top in one piece,
+which has not been made.
 
-Figures are from run 8: RTL of commit 43c1f74, the layout of both levels
-from the flow of commit f78a199 (`build/flow13`), unless a row names run 7.
+![The top's supply grid over a 36 x 23 um window of the spine (run 9, build/flow17): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
+
+Figures are from run 9 for the top (RTL of commit 43c1f74, the layout of
+`build/flow17`) and run 8 for the tile (`build/flow13`'s tile, which
+`build/flow17` reuses), unless a row names another run.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The one
@@ -39,25 +47,25 @@ the outlines are unchanged.
 
 ## Targets and results
 
-| Target | Limit | Measured (run 7) | Status |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top -63.6 ps in the flow, -75.5 ps in sign-off's func session (run 8) | tile met, top open |
-| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top +6.23 ps (run 8) | met |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (worst setup +4.5 ps, hold +6.5 ps); top: func and mbist setup -82.9 ps at the slow corner, every other mode and corner met, hold +0.2 ps at worst (run 7) | tile met, top open |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top -78.8 ps in the flow, -59.6 ps in sign-off's func session (647 ends) | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top +4.24 ps in the flow, +6.2 ps in sign-off | met |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (run 8); top: func and mbist setup -59.6 ps at the slow corner, every other mode and corner met, hold +6.2 ps at worst | tile met, top open |
 | Router violations | none | tile 0; top 0 | met |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 4,000 (`workload`, seeds 1 to 13); one-row and eight-row groups 4,000 (`short`) | met |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,428 | met |
 | Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 90,211 synthesized; sign-off's size check passed on run 6's 90,091 (it leaves buffers and ties aside) | met |
 | Unit size | about 300,000 cells, 96 macros | 674,779 synthesized cells, 96 macros | open (over twice the estimate) |
-| SLVT share | at most 25% at each level and over the unit | tile 16.0%, top 15.6%, unit 15.9% after routing (`make check-levels`) | met |
-| Flat timing across both levels, every mode | no negative slack | func setup -89.6 ps, func hold -2.1 ps at 6 input ports, shift hold -5.5 ps, all inside the top (`make check-levels`) | open |
+| SLVT share | at most 25% at each level and over the unit | tile 16.51%, top 13.54%, unit 15.83% after routing (`make check-levels`) | met |
+| Flat timing across both levels, every mode | no negative slack | func and mbist setup -65.5 ps (683 ends, all inside the top); shift hold -3.8 ps at the slow corner at one scan input; fast-corner hold met in every mode, +5.60 ps (`make check-levels`) | open |
 | Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,880; every chain shifts (`make check-scan`) | open |
 | SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 61.3 ps fast, 123.5 ps slow (least over the 16 SRAMs) | met |
 | Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top VDD 6.34%, VSS 6.04% (run 8; run 7's grid read 8.82% and 11.68%) | tile met, top open |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top VDD 1.64%, VSS 2.55%, at the tile instances (run 8: 6.34% and 6.04%) | tile met, top open |
 | Coverage, lines and branches | 90% at each level | sign-off's coverage check passes at both levels | met |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | tile 27 of 30 (90%), control draw 15 of 20; top 25 of 30 (83.3%), control draw 18 of 20 | tile met, top open |
 | Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7); top 24 of 24 on run 6's netlists, not rerun | tile met, top not rerun |
@@ -69,25 +77,33 @@ the outlines are unchanged.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Top setup: -75.5 ps at sign-off (run 8) behind the input ports' budgets,
-  1,160 of 2,242 ends behind `res_ready`; a register stage behind those
-  inputs or a shorter top clock tree is the next change.
-- Top drop: 6.34% / 6.04% against 1.5%. A denser M8 and M9 mesh read 1.94% /
-  1.62% but its via stacks down to M5 cost routing and 73 ps of setup (run 8,
-  trial `build/flow12`); a grid that keeps those stacks is the next step.
-- Top DRC has not been run; the top has had no whole sign-off run in one
-  piece (so goals and record have no verdict), only groups.
+- Top setup: -59.6 ps at sign-off (run 9) on 647 ends. The worst paths run
+  from the spill and row input ports through logic (a ten-bit increment of
+  `reads_outstanding` behind `spill_arready`), whose budgets count from a
+  register 0.847 ns down the top's tree; input paths get no reconvergence
+  credit, so the 5% derates on both trees cost about 75 ps. A register stage
+  behind those inputs (an RTL change, whose reason is this report) or a
+  shorter top clock tree is the next change.
+- Top drop: 1.64% / 2.55% against 1.5%, at the tile instances only; the
+  spine reads under 1%. The VDD bump rows pass 8 um from the tile centres and
+  the VSS rows 17 um; the feed into the tiles (bumps over them, or M8 and M7
+  over the tiles) is the next step, judged by sign-off's own drop.
+- Top DRC: M7.W.3 in the grid's via stacks (the stack's M7 piece from the
+  0.216 um M5 straps is 0.192 um, an even multiple of 32 nm; run 8's 0.12 um
+  straps were clean); the next grid changes the M5 width. The routing check
+  and the timing audits have not run on the new grid, and the top has had no whole sign-off run in one piece (so
+  goals and record have no verdict).
 - Mutants at the top: 25 of 30 against 26 (five survivors, argued equivalent).
 - The unit is more than twice its cell estimate, so the scan chains are about
-  twice their limit; flat timing fails on the top's setup (-63.6 ps) and
-  passes hold in every mode (run 8).
+  twice their limit; flat timing fails on the top's setup (-65.5 ps) and on
+  one shift-mode hold path at the slow corner (-3.8 ps).
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `make flow` | both levels from synthesis to GDS: floorplan, grid, scan swap, placement, scan stitching, clock trees, routing, ECO on the routed database, extraction, GDS; the tile's LEF and a timing model per corner between them |
-| `make pictures` | pictures of both placed levels |
+| `make pictures` | pictures of both placed and routed levels and of the top's supply grid |
 | `make check-routed` | no router violation and no negative slack at either routed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, and no unknown control output after reset (four-state simulation) |
 | `make -j3 check-levels` | flat timing across both levels in every mode, SLVT share, clock latency and skew across the levels |
