@@ -265,8 +265,15 @@ The project's own checks on build/flow17
 What is open
 ------------
 
-- Top DRC: M7.W.3 in the grid's via stacks; the next grid takes an M5 width
-  whose stack pieces on M7 are not an even multiple of 32 nm.
+- Top DRC: M7.W.3 in the grid's via stacks. The floorplan stage alone, run
+  again with other M5 widths (the grid generator accepts 0.12, 0.216,
+  0.312 um and so on), shows where the M7 piece comes from: the stack's V6
+  and V7 arrays have one column of 32 nm cuts at 48 nm spacing under a
+  0.12 um strap, three under 0.216 um and four under 0.312 um, and the M7
+  piece is as wide as the array (32, 192 and 272 nm). 192 nm is six times
+  the minimum width; 32 and 272 nm are not even multiples. The next grid
+  takes 0.312 um (or 0.12 um, as in run 8) and needs the drop and DRC runs
+  again.
 - Top drop: 1.64% (VDD) and 2.55% (VSS), at the tile instances. The feed
   into the tiles (bump rows over the tile centres, denser M8 or M7 over the
   tiles) is the next step, judged by sign-off's drop, since the scratch
