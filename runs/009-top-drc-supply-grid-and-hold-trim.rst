@@ -224,9 +224,9 @@ beside the DRC:
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
            note: traced to their pins, and not checked inside: wru_tile
    PASS  placement    4 of 4 items passed, 2763 s
-
-The group's parasitics and corners checks had not ended when this record was
-written; they have no verdict on this layout.
+   PASS  parasitics   3 of 3 items passed, 5282 s
+   PASS  corners      14 of 14 items passed, 5284 s
+   figures: die_area_um2=6.5103e+05 core_area_um2=6.5103e+05 cell_area_um2=29005
 
 Setup misses by 59.6 ps (run 8: 75.5 ps) in func and mbist at the slow
 corner, on 647 ends (run 8: 2,242) and 19.3 ns in all (run 8: 48.9 ns);

@@ -18,7 +18,7 @@ failing setup paths, and rebuilt the top with the flow of commit 4497fac
 run on that tile (`runs/008-signoff-wru_tile.txt`) ends in **SIGNOFF PASS**
 (28 checks pass). At the top, every check has had a verdict in groups of
 `--only` runs, none in one whole run. On `build/flow17`: power, grid,
-macros and electrical pass; LVS and placement pass (the parasitics and corners checks had not ended when this was written); DRC fails on one rule, M7.W.3 (13,983 markers in the sampled windows), in the new grid's via stacks from M5 to M8; setup misses by 59.6 ps in func
+macros and electrical pass; LVS, placement, parasitics and corners pass; DRC fails on one rule, M7.W.3 (13,983 markers in the sampled windows), in the new grid's via stacks from M5 to M8; setup misses by 59.6 ps in func
 and mbist at the slow corner on 647 ends, behind the spill and row input
 ports' budgets and inside the distributor (hold meets, +6.2 ps); the static
 drop is 1.64% (VDD) and 2.55% (VSS) against 1.5%, all of it at the tile
