@@ -81,7 +81,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
   from the spill and row input ports through logic (a ten-bit increment of
   `reads_outstanding` behind `spill_arready`), whose budgets count from a
   register 0.847 ns down the top's tree; input paths get no reconvergence
-  credit, so the 5% derates on both trees cost about 75 ps. A register stage
+  credit, so the 5% derates on both trees cost about a tenth of that delay. A register stage
   behind those inputs (an RTL change, whose reason is this report) or a
   shorter top clock tree is the next change.
 - Top drop: 1.64% / 2.55% against 1.5%, at the tile instances only; the
@@ -90,9 +90,10 @@ Every miss stands in `signoff/pending` with its figure. In short:
   over the tiles) is the next step, judged by sign-off's own drop.
 - Top DRC: M7.W.3 in the grid's via stacks (the stack's M7 piece from the
   0.216 um M5 straps is 0.192 um, an even multiple of 32 nm; run 8's 0.12 um
-  straps were clean); the next grid changes the M5 width. The routing check
-  and the timing audits have not run on the new grid, and the top has had no whole sign-off run in one piece (so
-  goals and record have no verdict).
+  straps were clean, and 0.312 um straps give a 272 nm piece, which the rule
+  allows); the next grid changes the M5 width. The routing check and the
+  timing audits have not run on the new grid, and the top has had no whole
+  sign-off run in one piece (so goals and record have no verdict).
 - Mutants at the top: 25 of 30 against 26 (five survivors, argued equivalent).
 - The unit is more than twice its cell estimate, so the scan chains are about
   twice their limit; flat timing fails on the top's setup (-65.5 ps) and on
