@@ -73,6 +73,9 @@ wru_ECO_ROUNDS = 4
 wru_ECO_INPUT = 7_trim
 HOLD_TRIM_FLOOR = 15
 HOLD_TRIM_ROUNDS = 2
+# the top's routed and ECO repairs mend hold misses only, with no padding of
+# ends that meet the margin (run 10)
+wru_HOLD_PADDING = 0
 wru_BLACKBOX = wru_tile
 wru_BLOCK_LEFS = $(BUILD)/wru_tile/wru_tile.lef
 wru_BLOCK_LIBS = $(BUILD)/wru_tile/wru_tile_ss.lib
@@ -89,6 +92,8 @@ stage_env = LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc \
 routed_env = TWO_CORNERS=1 FAST_LIBS="$(FAST_LIBS)" BLOCK_FAST_LIBS="$($(1)_BLOCK_FAST_LIBS)" \
   CTS_MAX_SKEW=$(CTS_MAX_SKEW) MACRO_CLOCK_DELAY=$(MACRO_CLOCK_DELAY) MACRO_CLOCK_ADVANCE=$(MACRO_CLOCK_ADVANCE) MACRO_CLOCK_ROOT=$(MACRO_CLOCK_ROOT) MACRO_CLOCK_WINDOW=$(MACRO_CLOCK_WINDOW) CLOCK_BALANCE_DELAY=$(CLOCK_BALANCE_DELAY) CLOCK_PORT_BUFFER=$(CLOCK_PORT_BUFFER) SRAM_CELLS="$(SRAM_CELLS)" \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+# a level that sets no HOLD_PADDING keeps the tool's default
+hold_padding = $(if $($(1)_HOLD_PADDING), HOLD_PADDING=$($(1)_HOLD_PADDING))
 routed_inputs = flow/routing.mk constraints/$(1).sdc flow/load.tcl flow/timing.tcl flow/report_cells.tcl
 
 run_stage = $(stage_env) $(call pnr_cmd,flow/$(4).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -137,19 +142,19 @@ $(BUILD)/$(1)/6_global_route.odb: $(BUILD)/$(1)/6_global_route.hash
 	$(routed_env) $$(call run_stage,$(1),6_global_route,5_cts,global_route)
 
 $(BUILD)/$(1)/7_routed.hash: $(BUILD)/$(1)/6_global_route.odb $(routed_inputs) flow/detail_route.tcl FORCE
-	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env)$(call hold_padding,$(1)))
 
 $(BUILD)/$(1)/7_routed.odb: $(BUILD)/$(1)/7_routed.hash
-	$(routed_env) $$(call run_stage,$(1),7_routed,6_global_route,detail_route)
+	$(routed_env)$(call hold_padding,$(1)) $$(call run_stage,$(1),7_routed,6_global_route,detail_route)
 
 # the ECO stage repairs the last misses on the routed database; a level
 # with no ECO rounds passes the routed database through unchanged
 $(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/$($(1)_ECO_INPUT).odb $(routed_inputs) flow/eco.tcl FORCE
-	$$(call stamp,$(call stage_env,$(1)) $(routed_env) $($(1)_ECO_ROUNDS) $(ECO_SETUP_MARGIN))
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env) $($(1)_ECO_ROUNDS) $(ECO_SETUP_MARGIN)$(call hold_padding,$(1)))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash
 	if [ "$($(1)_ECO_ROUNDS)" -gt 0 ]; then \
-	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env) $$(call run_stage,$(1),7_eco,$($(1)_ECO_INPUT),eco); \
+	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env)$(call hold_padding,$(1)) $$(call run_stage,$(1),7_eco,$($(1)_ECO_INPUT),eco); \
 	else \
 	  cp $(BUILD)/$(1)/7_routed.odb $$@ && cp $(BUILD)/$(1)/7_routed.def $(BUILD)/$(1)/7_eco.def \
 	    && cp $(BUILD)/$(1)/7_routed.drc.rpt $(BUILD)/$(1)/7_eco.drc.rpt \

@@ -11,8 +11,10 @@ MACRO_CLOCK_DELAY = BUFx2_ASAP7_75t_L
 MACRO_CLOCK_ROOT = BUFx4f_ASAP7_75t_L
 MACRO_CLOCK_WINDOW = 60
 
-# supply bumps over the top, for its sign-off drop analysis (um)
-BUMP_PITCH = 50
+# supply bumps over the top, for its sign-off drop analysis (um); a pitch of
+# 38.7 gives a grid of 25 x 17 for VDD, whose rows and those of VSS
+# pass 8 to 12 um from the tile centres (run 10)
+BUMP_PITCH = 38.7
 # each bump's pad, square, and the spacing of the feed points along the straps under it (um)
 BUMP_PAD = 16
 BUMP_POINT_STEP = 4

@@ -10,20 +10,22 @@ set_voltage_domain -power VDD -ground VSS
 #
 # The widths and pitches follow the static drop (doc/plan.rst, Power and IR
 # drop; run 9). Each M5 strap meets each M8 strap in a stack of vias through
-# M6 and M7, and that stack's M6 and M7 pieces are as wide as the M5 strap
+# M6 and M7, and that stack's M6 and M7 pieces are about as wide as the M5 strap
 # and as tall as the M8 strap. M8 is therefore 0.544 um: an M6 piece may be
 # at most 0.64 um tall and not an even multiple of 32 nm (M6.W.2, M6.W.3),
 # which run 8's 1.6 um straps broke at every stack. Narrow straps at 5.4 um
 # block as many M6 tracks as 1.6 um straps at 20 um did (a fifth, against a
 # sixth), but bring the stacks four times as close, so that M5 carries the
-# current a quarter as far; the M5 straps are 0.216 um (nine times the M5
-# minimum width, M5.W.3) for more cuts in each stack. The stack's default via
-# arrays stand 34 nm apart, and V6 needs 45 (V6.S.1-2-3), so its cuts stand
-# on a 0.08 um pitch.
+# current a quarter as far. The stack's M7 piece is 40 nm narrower than the
+# M5 strap and may not be an even multiple of 32 nm wide (M7.W.3), which
+# run 9's 0.216 um straps broke with a 0.192 um piece; 0.312 um straps (13
+# times the M5 minimum width, odd as M5.W.3 asks) give a 0.272 um piece. The
+# stack's default via arrays stand 34 nm apart, and V6 needs 45
+# (V6.S.1-2-3), so its cuts stand on a 0.08 um pitch.
 define_pdn_grid -name core -pins $::env(SUPPLY_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 2.0
 # M9 carries the bumps' current across the die, at 0.4 ohm a square: each
 # rail has 1.6 um of metal in every 5.2 um. Nothing routes above M7, so its
