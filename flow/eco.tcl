@@ -17,7 +17,8 @@ source $::env(PNR_HOOKS)
 repair_on_extraction $::env(ECO_ROUNDS) $margin $::env(HOLD_MARGIN) 1
 
 # Vt swap of capture registers, on the parasitics of the last extraction.
-# A round is taken back if it leaves hold below its margin.
+# A round is taken back if it leaves hold below its margin, or below the
+# hold before the swaps where the repair left that under the margin.
 proc worst {min_max} {
   return [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]
 }
@@ -28,6 +29,7 @@ proc slvt_twin {inst} {
 }
 set log [open $reports.swap.txt w]
 puts $log "before: setup [worst max] hold [worst min]"
+set hold_floor [expr {min($::env(HOLD_MARGIN), [worst min])}]
 for {set round 1} {$round <= 4} {incr round} {
   set done {}
   foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max $margin -sort_by_slack] {
@@ -43,7 +45,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   if {$done eq {}} { break }
   set hold [worst min]
-  if {$hold < $::env(HOLD_MARGIN)} {
+  if {$hold < $hold_floor} {
     foreach pair $done { [lindex $pair 0] swapMaster [lindex $pair 1] }
     puts $log "round $round: [llength $done] registers, hold $hold below the margin, taken back"
     break
