@@ -466,20 +466,23 @@ macro figures are estimates on abstract models, so every drop figure that rests
 on them is an estimate too.
 
 The tile is fed at its M6 supply pins. The top is fed from the stacked die's
-supply bumps. Each rail has its bumps on a grid of about 50 um over the whole
-unit (19 x 13, the die divided evenly), and the VSS grid is offset from the
-VDD grid by half a pitch in both directions, so that a bump of either rail
-stands about every 35 um. This is what the unit asks of the upper die's bump
-map. Each bump lands on a 16 um square pad, centred on the nearest M9 strap
-of its rail, and the pad meets every strap of that rail that it covers along
-the pad's height. The sign-off configuration takes feed points every 4 um
-along those straps under each pad, generated from the top's floorplan
-(``make power-sources``). Runs 7 and 8 put VDD and VSS in alternate columns
-of one 50 um grid, so that each rail had half as many bumps, 100 um apart
-across the die: the drop then read 6.3% at the top (run 8), mostly across
-the M8 and M9 mesh between one rail's bumps.
+supply bumps. Each rail has its bumps on a grid of about 39 um over the whole
+unit (25 x 17 for VDD, the die divided evenly), and the VSS grid is offset
+from the VDD grid by half a pitch in both directions, so that a bump of either
+rail stands about every 27 um. This is what the unit asks of the upper die's
+bump map. The pitch puts the bump rows of both rails 8 to 12 um from the
+centre lines of the tile rows, where the drop at the tiles is worst. Each bump
+lands on a 16 um square pad, centred on the nearest M9 strap of its rail, and
+the pad meets every strap of that rail that it covers along the pad's height.
+The sign-off configuration takes feed points every 4 um along those straps
+under each pad, generated from the top's floorplan (``make power-sources``).
+Runs 7 and 8 put VDD and VSS in alternate columns of one 50 um grid, so that
+each rail had half as many bumps, 100 um apart across the die: the drop then
+read 6.3% at the top (run 8), mostly across the M8 and M9 mesh between one
+rail's bumps. Run 9 gave each rail its own 50 um grid, and run 10 the 39 um
+grid.
 
-The top grid (run 9): M1 and M2 rails; M5 straps of 0.216 um every 5.4 um;
+The top grid (run 10): M1 and M2 rails; M5 straps of 0.312 um every 5.4 um;
 M8 straps of 0.544 um every 5.4 um; M9 straps of 1.6 um every 5.2 um; M7
 straps of 0.544 um every 5.4 um over each tile, onto the tile's M6 pins. Each
 crossing of an M5 and an M8 strap holds a stack of vias through M6 and M7,
@@ -488,7 +491,9 @@ straps are narrow: the layout rules allow an M6 piece of at most 0.64 um in
 the stack, and the M8 metal blocks a fifth of the M6 tracks (a sixth with
 run 8's 1.6 um straps every 20 um). A denser M8 of 1.6 um straps every
 5.2 um overflowed global routing on 3,061 to 4,149 edges and lost 73 to
-163 ps of setup (run 8).
+163 ps of setup (run 8). The stack's M7 piece is 40 nm narrower than the M5
+strap and may not be an even multiple of 32 nm wide, which the 0.216 um M5
+straps of run 9 broke; 0.312 um straps give a 0.272 um piece.
 
 Timing budgets
 --------------

@@ -33,7 +33,7 @@ layout and, with the RTL unchanged, were not rerun; the mutant rate is 25 of
 30 against 26. goals and record need a whole run of the top in one piece,
 which has not been made.
 
-![The top's supply grid over a 36 x 23 um window of the spine (run 9, build/flow17): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
+![The top's supply grid over a 36 x 23 um window of the spine (run 10, build/flow20, drawn by flow/grid_picture.py): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
 
 Figures are from run 9 for the top (RTL of commit 43c1f74, the layout of
 `build/flow17`) and run 8 for the tile (`build/flow13`'s tile, which
