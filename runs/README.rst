@@ -221,3 +221,33 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 309,493 (with tiles)
      - 009-top-drc-supply-grid-and-hold-trim
+   * - 10 (spill port counts chosen by the handshakes)
+     - ``wru``
+     - GDS
+     - -67.5
+     - -25.5
+     - +1.8
+     - 812
+     - 0
+     - 305,415 (with tiles)
+     - 010-whole-top-signoff-grid-and-hold-padding
+   * - 10 (trial, RTL not landed)
+     - ``wru``
+     - GDS
+     - -159.8
+     - -144.1
+     - +4.1
+     - 1,003
+     - 0
+     - not kept
+     - 010-whole-top-signoff-grid-and-hold-padding
+   * - 10
+     - ``wru``
+     - GDS
+     - -80.3
+     - -55.6
+     - +1.3
+     - 1,094
+     - 0
+     - 305,771 (with tiles)
+     - 010-whole-top-signoff-grid-and-hold-padding

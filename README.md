@@ -10,34 +10,46 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![The tile after routing (run 6): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
-**Status: the tile is signed off, the top is not.** Run 9
-(`runs/009-top-drc-supply-grid-and-hold-trim.rst`) gave the top a new supply
-grid and bump plan and a layout stage that takes spare hold buffers off its
-failing setup paths, and rebuilt the top with the flow of commit 4497fac
-(`build/flow17`; the tile is run 8's, unchanged). The tile's full sign-off
-run on that tile (`runs/008-signoff-wru_tile.txt`) ends in **SIGNOFF PASS**
-(28 checks pass). At the top, every check has had a verdict in groups of
-`--only` runs, none in one whole run. On `build/flow17`: power, grid,
-macros and electrical pass; LVS, placement, parasitics and corners pass; DRC fails on one rule, M7.W.3 (13,983 markers in the sampled windows), in the new grid's via stacks from M5 to M8; setup misses by 59.6 ps in func
-and mbist at the slow corner on 647 ends, behind the spill and row input
-ports' budgets and inside the distributor (hold meets, +6.2 ps); the static
-drop is 1.64% (VDD) and 2.55% (VSS) against 1.5%, all of it at the tile
-instances (run 8: 6.34% and 6.04%). On run 8's layout
-(`build/flow13`), DRC failed on two rules in the old grid's via stacks
-(M6.W.2, V6.S.1-2-3), which the new grid removes. The routing check and the
-four timing audits passed on run 7's layout (`build/flow10`) and
-were not rerun on the new grid; the routing check needs a swap file (46.3 GB
-at its peak). The earlier groups of run 7 (size, design, structure,
-crossings, equiv, rtl, bench, coverage, gate-level runs) passed on run 7's
-layout and, with the RTL unchanged, were not rerun; the mutant rate is 25 of
-30 against 26. goals and record need a whole run of the top in one piece,
-which has not been made.
+**Status: the tile is signed off, the top is not.** The tile's full
+sign-off run (`runs/008-signoff-wru_tile.txt`, run 8's layout) ends in
+**SIGNOFF PASS** (28 checks pass). Run 10
+(`runs/010-whole-top-signoff-grid-and-hold-padding.rst`) started the top's first
+sign-off run in one piece, on run 9's layout (`build/flow17`, the flow of
+commit 4497fac, RTL of 43c1f74), with `--record`. By the time of this commit it had given a verdict on 27 of
+its checks (`runs/010-signoff-wru.txt`; rebuilt, frozen and antenna are N/A): lock, size, design, structure,
+bench, coverage, equiv, gate-level runs, rtl, LVS, grid, macros, placement,
+power, parasitics, electrical, corners and the four timing audits (clocks,
+sdc, constrained, exceptions) pass; mutants (25 of 30), DRC (M7.W.3 in the
+grid's via stacks) and slack (setup -59.6 ps in func and mbist at the slow
+corner, 647 ends; hold meets) are open, as in `signoff/pending`. It runs one
+tool session at a time for this design, so crossings, routing, ir, levels,
+goals and record were still queued (routing's first strips list 67 router
+markers that the router's own check did not report), and the top has no
+row in `runs/signoff.csv`.
+
+Run 10 also changed the top's flow (commits 7a76b7d, c037e90 and b1f1802):
+M5 straps of 0.312 um, whose via stacks no longer break M7.W.3 (a scratch
+run of the kit's deck on a crop of the spine; sign-off's DRC has not run on
+them), routed and ECO hold repairs that mend misses only (the top now holds
+34,578 hold buffers, against 80,708), a 10 ps hold margin in the top's ECO
+rounds, and each rail's supply bumps on a 38.7 um grid. The committed files
+now build `build/flow20`, which has had no whole sign-off run: the flow
+reads setup -80.29 ps and hold +1.25 ps, sign-off's slack group reads setup
+-68.2 ps in func and mbist at the slow corner (1,895 ends) with hold met
+(+4.97 ps) and its electrical check passes, and the drop with
+the new bumps read VDD 1.61% and VSS 1.71% on `build/flow18` (the same grid
+and bumps). The top's setup does not close with either flow: its worst
+paths run from the spill and row input ports, whose budgets count from the
+registers' mean clock arrival, about 0.84 ns down the top's tree at the
+slow corner (841.7 ps in `build/flow20`), with no reconvergence credit, so
+the derates on both ends of such a path cost it about 80 ps.
 
 ![The top's supply grid over a 36 x 23 um window of the spine (run 10, build/flow20, drawn by flow/grid_picture.py): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
 
-Figures are from run 9 for the top (RTL of commit 43c1f74, the layout of
-`build/flow17`) and run 8 for the tile (`build/flow13`'s tile, which
-`build/flow17` reuses), unless a row names another run.
+Figures are from run 10's whole sign-off run of the top on `build/flow17`
+(RTL of commit 43c1f74, the flow of commit 4497fac) and run 8 for the tile
+(`build/flow13`'s tile, which `build/flow17` and `build/flow20` reuse),
+unless a row names another run or layout.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The one
@@ -49,55 +61,59 @@ the outlines are unchanged.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top -78.8 ps in the flow, -59.6 ps in sign-off's func session (647 ends) | tile met, top open |
-| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top +4.24 ps in the flow, +6.2 ps in sign-off | met |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (run 8); top: func and mbist setup -59.6 ps at the slow corner, every other mode and corner met, hold +6.2 ps at worst | tile met, top open |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top on `build/flow17`: -78.8 ps in the flow, -59.6 ps in sign-off (647 ends); on `build/flow20`: -80.3 ps in the flow, -68.2 ps in sign-off (1,895 ends) | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top on `build/flow17`: +4.24 ps in the flow, +6.2 ps in sign-off; on `build/flow20`: +1.25 ps in the flow, +4.97 ps in sign-off (`build/flow18`, with a 4 ps ECO margin: -2.5 ps in sign-off) | met on both top layouts |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (run 8); top on `build/flow17` (run 10's whole run): func and mbist setup -59.6 ps at the slow corner, every other mode and corner met, hold +6.2 ps at worst; on `build/flow20`: func and mbist setup -68.2 ps, hold +4.97 ps | tile met, top open |
 | Router violations | none | tile 0; top 0 | met |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 4,000 (`workload`, seeds 1 to 13); one-row and eight-row groups 4,000 (`short`) | met |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,428 | met |
 | Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 90,211 synthesized; sign-off's size check passed on run 6's 90,091 (it leaves buffers and ties aside) | met |
 | Unit size | about 300,000 cells, 96 macros | 674,779 synthesized cells, 96 macros | open (over twice the estimate) |
-| SLVT share | at most 25% at each level and over the unit | tile 16.51%, top 13.54%, unit 15.83% after routing (`make check-levels`) | met |
-| Flat timing across both levels, every mode | no negative slack | func and mbist setup -65.5 ps (683 ends, all inside the top); shift hold -3.8 ps at the slow corner at one scan input; fast-corner hold met in every mode, +5.60 ps (`make check-levels`) | open |
+| SLVT share | at most 25% at each level and over the unit | tile 16.51%, top 13.54%, unit 15.83% on `build/flow17`; top 15.92%, unit 16.40% on `build/flow20` (`make check-levels`) | met |
+| Flat timing across both levels, every mode | no negative slack | `build/flow17`: func and mbist setup -65.5 ps (683 ends, all inside the top), shift hold -3.8 ps at the slow corner at one scan input; `build/flow20`: func and mbist setup -72.0 ps (1,954 ends, all inside the top), shift hold -5.1 ps at the fast corner from `u_registers.csr_rresp[0]` to its output port (`make check-levels`) | open |
 | Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,880; every chain shifts (`make check-scan`) | open |
 | SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 61.3 ps fast, 123.5 ps slow (least over the 16 SRAMs) | met |
 | Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top VDD 1.64%, VSS 2.55%, at the tile instances (run 8: 6.34% and 6.04%) | tile met, top open |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top VDD 1.64%, VSS 2.55% on `build/flow17` with 50 um bumps, VDD 1.61%, VSS 1.71% on `build/flow18` with 38.7 um bumps, at the tile instances | tile met, top open |
 | Coverage, lines and branches | 90% at each level | sign-off's coverage check passes at both levels | met |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | tile 27 of 30 (90%), control draw 15 of 20; top 25 of 30 (83.3%), control draw 18 of 20 | tile met, top open |
-| Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7); top 24 of 24 on run 6's netlists, not rerun | tile met, top not rerun |
+| Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7); top 24 of 24 in run 10's whole run on `build/flow17` | met |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass on the tile (run 7) and passed on run 6's top; the project's own proofs end undecided at their budget | tile met by sign-off, top not rerun, own proofs open |
+| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass on the tile (run 7) and on the top (run 10's whole run, `build/flow17`); the project's own proofs end undecided at their budget | met by sign-off, own proofs open |
 | Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Top setup: -59.6 ps at sign-off (run 9) on 647 ends. The worst paths run
-  from the spill and row input ports through logic (a ten-bit increment of
-  `reads_outstanding` behind `spill_arready`), whose budgets count from a
-  register 0.847 ns down the top's tree; input paths get no reconvergence
-  credit, so the 5% derates on both trees cost about a tenth of that delay. A register stage
-  behind those inputs (an RTL change, whose reason is this report) or a
-  shorter top clock tree is the next change.
-- Top drop: 1.64% / 2.55% against 1.5%, at the tile instances only; the
-  spine reads under 1%. The VDD bump rows pass 8 um from the tile centres and
-  the VSS rows 17 um; the feed into the tiles (bumps over them, or M8 and M7
-  over the tiles) is the next step, judged by sign-off's own drop.
-- Top DRC: M7.W.3 in the grid's via stacks (the stack's M7 piece from the
-  0.216 um M5 straps is 0.192 um, an even multiple of 32 nm; run 8's 0.12 um
-  straps were clean, and 0.312 um straps give a 272 nm piece, which the rule
-  allows); the next grid changes the M5 width. The routing check and the
-  timing audits have not run on the new grid, and the top has had no whole
-  sign-off run in one piece (so goals and record have no verdict).
+- Top setup: -59.6 ps in the whole run on `build/flow17` (647 ends), -68.2 ps
+  in sign-off on `build/flow20` (1,895 ends). The worst paths run from the
+  spill and row input ports (`spill_awready` into the sum of
+  `writes_outstanding`, `spill_arready` into `reads_outstanding`), whose
+  budgets count from the registers' mean clock arrival about 0.84 ns down
+  the top's tree with no reconvergence credit, and inside the distributor's
+  engine search. Registering the address handshakes before they are counted
+  and keeping the search start as a mask cut those paths in a trial (run
+  10) that was not landed: that layout's clock tree came out 119 ps longer,
+  and its input paths missed by more. The tree's spread between runs, and a
+  shorter top tree, come first.
+- Top drop: at the tile instances only. Sign-off draws each tile's current
+  at the middle of each of its M6 pin straps; VDD 1.61%, VSS 1.71% with the
+  38.7 um bumps.
+- Top DRC: M7.W.3 in the grid's via stacks on `build/flow17`; the committed
+  flow's 0.312 um M5 straps clear it on crops of the spine, and sign-off's
+  DRC has not run on them.
 - Mutants at the top: 25 of 30 against 26 (five survivors, argued equivalent).
 - The unit is more than twice its cell estimate, so the scan chains are about
-  twice their limit; flat timing fails on the top's setup (-65.5 ps) and on
-  one shift-mode hold path at the slow corner (-3.8 ps).
+  twice their limit; flat timing fails on the top's setup and on one
+  shift-mode hold path.
+- The whole top run on `build/flow17` had not reached crossings, routing,
+  ir, levels, goals and record; its routing check's first strips list router
+  markers (M2 end-of-line keep-out, minimum width on M3 and M5).
+- Sign-off's DRC and a whole run on the committed flow's `build/flow20`.
 
 ## Building
 
