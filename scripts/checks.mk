@@ -116,3 +116,51 @@ check-x-bad:
 	  status=$$?; grep -E "(X or Z|x check)" $(CHECK_DIR)/x_bad/x_rtl.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^bist_done X or Z in .*: FAIL$$" $(CHECK_DIR)/x_bad/x_rtl.log; then \
 	    echo "dropped reset not caught"; exit 1; fi
+
+# static drop of the top grid
+# The top's grid from its bump points to the tile pins and the top's cells,
+# with each tile's current drawn in equal shares at every crossing of a top
+# M7 strap over its pin straps. The same grid with each tile's current drawn
+# at the middle of each pin strap is reported beside it and not judged.
+IR_DIR = build/ir
+IR_DEF ?= $(BUILD)/wru/final.def
+IR_TILE_LEF ?= $(BUILD)/wru_tile/wru_tile.lef
+IR_TILE_LIB ?= $(BUILD)/wru_tile/wru_tile_tt.lib
+IR_SOURCES ?= signoff/wru_sources.toml
+IR_THREADS = 2
+IR_LIMIT_PCT = 1.5
+IR_SUPPLY = 0.7
+IR_RAILS = VDD VSS
+IR_MODES = func mbist
+IR_MODELS = spread centre
+# side of the square that each bump point feeds on its M9 strap (um), the
+# strap width
+IR_SOURCE_SIZE = 1.6
+# M8 and M9 (ohm a square), as flow/wru_grid.tcl takes for M9
+IR_UPPER_SHEET_OHM = 0.4
+# each tile copy draws the tile's sign-off power (mW): func as in
+# signoff/wru.toml, mbist from the tile's memory test drop run (run 7)
+IR_TILE_MW_func = $(shell sed -n 's/^macro_mw\.wru_tile *= *//p' signoff/wru.toml)
+IR_TILE_MW_mbist = 136.54
+# the top's own cells (mW): sign-off's power report of build/flow20 reads
+# 0.952 W with six tiles at 137.68 mW. The top has no memory test power run,
+# so mbist takes the functional figure.
+IR_CELL_MW_func = 126.2
+IR_CELL_MW_mbist = 126.2
+
+ir_env = IR_OUT=$(1) IR_DEF=$(IR_DEF) IR_SOURCES=$(2) IR_RAILS="$(3)" IR_MODES="$(4)" IR_MODELS="$(5)" \
+  BLOCK_LEFS=$(IR_TILE_LEF) IR_UNITS_LIB=$(IR_TILE_LIB) IR_TILE_MASTER=wru_tile \
+  IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_SOURCE_SIZE=$(IR_SOURCE_SIZE) \
+  IR_UPPER_SHEET_OHM=$(IR_UPPER_SHEET_OHM) \
+  $(foreach mode,$(4),IR_TILE_MW_$(mode)=$(IR_TILE_MW_$(mode)) IR_CELL_MW_$(mode)=$(IR_CELL_MW_$(mode)))
+
+ir_result = grep -E "^(ok|FAIL|check_ir|  )" $(1)
+
+.PHONY: check-ir
+check-ir: THREADS = $(IR_THREADS)
+
+check-ir: $(IR_DEF) $(IR_TILE_LEF) $(IR_TILE_LIB) $(IR_SOURCES) scripts/check_ir.tcl
+	@mkdir -p $(IR_DIR)
+	$(call ir_env,$(IR_DIR),$(IR_SOURCES),$(IR_RAILS),$(IR_MODES),$(IR_MODELS)) \
+	  $(call pnr_cmd,scripts/check_ir.tcl) > $(IR_DIR)/check_ir.log 2>&1; \
+	  status=$$?; $(call ir_result,$(IR_DIR)/check_ir.log); test $$status -eq 0
