@@ -156,11 +156,25 @@ ir_env = IR_OUT=$(1) IR_DEF=$(IR_DEF) IR_SOURCES=$(2) IR_RAILS="$(3)" IR_MODES="
 
 ir_result = grep -E "^(ok|FAIL|check_ir|  )" $(1)
 
-.PHONY: check-ir
-check-ir: THREADS = $(IR_THREADS)
+.PHONY: check-ir check-ir-bad
+check-ir check-ir-bad: THREADS = $(IR_THREADS)
 
 check-ir: $(IR_DEF) $(IR_TILE_LEF) $(IR_TILE_LIB) $(IR_SOURCES) scripts/check_ir.tcl
 	@mkdir -p $(IR_DIR)
 	$(call ir_env,$(IR_DIR),$(IR_SOURCES),$(IR_RAILS),$(IR_MODES),$(IR_MODELS)) \
 	  $(call pnr_cmd,scripts/check_ir.tcl) > $(IR_DIR)/check_ir.log 2>&1; \
 	  status=$$?; $(call ir_result,$(IR_DIR)/check_ir.log); test $$status -eq 0
+
+# With the bumps over the tile rows taken off the sources, the tiles are
+# fed from the spine's bumps alone, and VDD in func must fail the limit.
+# The band lies between the two tile rows (um).
+IR_SPINE_BAND = 170 490
+
+check-ir-bad: $(IR_DEF) $(IR_TILE_LEF) $(IR_TILE_LIB) $(IR_SOURCES) scripts/check_ir.tcl tests/cases/spine_bumps.tcl
+	@mkdir -p $(IR_DIR)/bad
+	tclsh tests/cases/spine_bumps.tcl $(IR_SOURCES) $(IR_DIR)/bad/sources.toml $(IR_SPINE_BAND)
+	$(call ir_env,$(IR_DIR)/bad,$(IR_DIR)/bad/sources.toml,VDD,func,spread) \
+	  $(call pnr_cmd,scripts/check_ir.tcl) > $(IR_DIR)/bad/check_ir.log 2>&1; \
+	  status=$$?; $(call ir_result,$(IR_DIR)/bad/check_ir.log); \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL VDD func spread: drop" $(IR_DIR)/bad/check_ir.log; then \
+	    echo "bumps taken off the tiles not caught"; exit 1; fi
