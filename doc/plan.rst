@@ -495,6 +495,19 @@ run 8's 1.6 um straps every 20 um). A denser M8 of 1.6 um straps every
 strap and may not be an even multiple of 32 nm wide, which the 0.216 um M5
 straps of run 9 broke; 0.312 um straps give a 0.272 um piece.
 
+A tile's current enters the top grid along the whole length of each of its M6
+pin straps, through every M7 strap that crosses it (1,595 crossings a rail in
+each tile). The project's own drop check (``make check-ir``) models the top
+grid in that way, from the routed top and the tile's LEF. Each rail is fed only
+at its bump points, each tile copy draws the tile's sign-off power in equal
+shares at its crossings, and the top's own cells draw their share of the top's
+sign-off power by cell area. The worst drop on each rail, in func and in mbist,
+must stay within the top grid's share. The check also runs the same grid with
+each tile's current drawn at the middle of each pin strap, which shows what the
+spreading is worth, and does not judge that figure. Sign-off's own analysis
+draws the tile's current at the middle of each pin shape, so its figure at the
+tiles is the larger one.
+
 Timing budgets
 --------------
 
