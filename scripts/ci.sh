@@ -66,10 +66,12 @@ start check-routed-bad make check-routed-bad
 start check-floorplan-wru_tile make check-floorplan-wru_tile
 start check-floorplan-wru make check-floorplan-wru
 start check-floorplan-bad make check-floorplan-bad
+start check-ir make check-ir
+start check-ir-bad make check-ir-bad
 start unit-engine tb/unit/run_engine.sh
 start unit-top tb/unit/run_top.sh
 finish check-routed-wru_tile check-routed-wru check-routed-bad check-floorplan-wru_tile check-floorplan-wru \
-  check-floorplan-bad unit-engine unit-top early-wru_tile early-wru
+  check-floorplan-bad check-ir check-ir-bad unit-engine unit-top early-wru_tile early-wru
 
 # equivalence and the own checks on the routed netlists
 start equiv-wru_tile make equiv-wru_tile EQUIV_THREADS=2
