@@ -217,18 +217,47 @@ foreach rail $rails {
 stamp "tile feeds placed"
 
 # the top's own cells
-# Their power is shared by cell area over every logic cell. Fill, decap and
-# tap cells draw none.
+# With a table of instance powers (sign-off's power report), each cell
+# draws its own figure and the mode's total is left aside. Without one, the
+# mode's total is shared by cell area over every logic cell, and fill, decap
+# and tap cells draw none.
 set cells {}
 set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  lappend cells [$inst getName] $area
-  set cell_area [expr {$cell_area + $area}]
+set cell_table $::env(IR_CELL_POWERS)
+if {$cell_table ne ""} {
+  set stream [open $cell_table r]
+  set header [split [gets $stream] \t]
+  set name_column [lsearch -exact $header instance]
+  set power_column [lsearch -exact $header total_w]
+  if {$name_column < 0 || $power_column < 0} { error "$cell_table: no instance and total_w columns" }
+  set total 0.0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set watts [lindex $fields $power_column]
+    if {[llength $fields] != [llength $header] || ![string is double -strict $watts]} {
+      error "$cell_table: line not understood: $line"
+    }
+    if {$watts <= 0} continue
+    set name [lindex $fields $name_column]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]] }
+    if {$inst eq "NULL"} { error "$cell_table: no instance $name in the layout" }
+    if {[[$inst getMaster] getName] eq $tile_master} continue
+    lappend cells [$inst getName] $watts
+    set total [expr {$total + $watts}]
+  }
+  close $stream
+  note [format "%d cells of the top draw %.2f mW from %s" [expr {[llength $cells] / 2}] [expr {1000 * $total}] $cell_table]
+} else {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    lappend cells [$inst getName] $area
+    set cell_area [expr {$cell_area + $area}]
+  }
+  note [format "%d logic cells of the top, %.0f um2" [expr {[llength $cells] / 2}] $cell_area]
 }
-note [format "%d logic cells of the top, %.0f um2" [expr {[llength $cells] / 2}] $cell_area]
 
 proc set_power {name watts} {
   global power
@@ -313,12 +342,17 @@ foreach rail $rails {
           if {$each_model eq $model} { incr drawing [llength $list] }
         }
       }
-      if {$cell_watts > 0 && !$cell_area} { error "no logic cells to draw $::env(IR_CELL_MW_$mode) mW" }
-      if {![info exists cell_set] || $cell_set != $cell_watts} {
-        foreach {name area} $cells {
-          set_power $name [expr {$cell_watts * $area / $cell_area}]
+      if {$cell_table ne ""} {
+        if {![info exists cell_set]} {
+          foreach {name watts} $cells { set_power $name $watts }
+          set cell_set $cell_table
         }
-        set cell_set $cell_watts
+      } else {
+        if {$cell_watts > 0 && !$cell_area} { error "no logic cells to draw $::env(IR_CELL_MW_$mode) mW" }
+        if {![info exists cell_set] || $cell_set != $cell_watts} {
+          foreach {name area} $cells { set_power $name [expr {$cell_watts * $area / $cell_area}] }
+          set cell_set $cell_watts
+        }
       }
       incr drawing [expr {[llength $cells] / 2}]
       stamp "$rail $mode $model: [llength $points($rail)] sources, $drawing drawing instances"

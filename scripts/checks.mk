@@ -147,11 +147,14 @@ IR_TILE_MW_mbist = 136.54
 # so mbist takes the functional figure.
 IR_CELL_MW_func = 126.2
 IR_CELL_MW_mbist = 126.2
+# a table of the top's instance powers from a sign-off power run
+# (power/instances.tsv), which takes the place of the totals above
+IR_CELL_POWERS ?=
 
 ir_env = IR_OUT=$(1) IR_DEF=$(IR_DEF) IR_SOURCES=$(2) IR_RAILS="$(3)" IR_MODES="$(4)" IR_MODELS="$(5)" \
   BLOCK_LEFS=$(IR_TILE_LEF) IR_UNITS_LIB=$(IR_TILE_LIB) IR_TILE_MASTER=wru_tile \
   IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_SOURCE_SIZE=$(IR_SOURCE_SIZE) \
-  IR_UPPER_SHEET_OHM=$(IR_UPPER_SHEET_OHM) \
+  IR_UPPER_SHEET_OHM=$(IR_UPPER_SHEET_OHM) IR_CELL_POWERS="$(IR_CELL_POWERS)" \
   $(foreach mode,$(4),IR_TILE_MW_$(mode)=$(IR_TILE_MW_$(mode)) IR_CELL_MW_$(mode)=$(IR_CELL_MW_$(mode)))
 
 ir_result = grep -E "^(ok|FAIL|check_ir|  )" $(1)
