@@ -500,8 +500,9 @@ pin straps, through every M7 strap that crosses it (1,595 crossings a rail in
 each tile). The project's own drop check (``make check-ir``) models the top
 grid in that way, from the routed top and the tile's LEF. Each rail is fed only
 at its bump points, each tile copy draws the tile's sign-off power in equal
-shares at its crossings, and the top's own cells draw their share of the top's
-sign-off power by cell area. The worst drop on each rail, in func and in mbist,
+shares at its crossings, and the top's own cells draw their figures from
+sign-off's power report, or a share of the top's sign-off power by cell area
+where no report is given. The worst drop on each rail, in func and in mbist,
 must stay within the top grid's share. The check also runs the same grid with
 each tile's current drawn at the middle of each pin strap, which shows what the
 spreading is worth, and does not judge that figure. Sign-off's own analysis
