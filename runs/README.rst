@@ -251,3 +251,23 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 305,771 (with tiles)
      - 010-whole-top-signoff-grid-and-hold-padding
+   * - 11 (run 10's layout rebuilt)
+     - ``wru``
+     - GDS
+     - -80.3
+     - -55.6
+     - +1.3
+     - 1,094
+     - 0
+     - 305,771 (with tiles)
+     - 011-rebuild-own-drop-check-and-signoff-groups
+   * - 12 (trial, flow not landed)
+     - ``wru``
+     - GDS
+     - -58.8
+     - -12.3
+     - +2.5
+     - 1,972
+     - 0
+     - 304,870 (with tiles)
+     - 012-top-clock-mux-hold-trim-and-clock-taps
