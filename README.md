@@ -12,44 +12,47 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 **Status: the tile is signed off, the top is not.** The tile's full
 sign-off run (`runs/008-signoff-wru_tile.txt`, run 8's layout) ends in
-**SIGNOFF PASS** (28 checks pass). Run 10
-(`runs/010-whole-top-signoff-grid-and-hold-padding.rst`) started the top's first
-sign-off run in one piece, on run 9's layout (`build/flow17`, the flow of
-commit 4497fac, RTL of 43c1f74), with `--record`. By the time of this commit it had given a verdict on 27 of
-its checks (`runs/010-signoff-wru.txt`; rebuilt, frozen and antenna are N/A): lock, size, design, structure,
-bench, coverage, equiv, gate-level runs, rtl, LVS, grid, macros, placement,
-power, parasitics, electrical, corners and the four timing audits (clocks,
-sdc, constrained, exceptions) pass; mutants (25 of 30), DRC (M7.W.3 in the
-grid's via stacks) and slack (setup -59.6 ps in func and mbist at the slow
-corner, 647 ends; hold meets) are open, as in `signoff/pending`. It runs one
-tool session at a time for this design, so crossings, routing, ir, levels,
-goals and record were still queued (routing's first strips list 67 router
-markers that the router's own check did not report), and the top has no
-row in `runs/signoff.csv`.
+**SIGNOFF PASS** (28 checks pass). The committed files build the top of
+run 10 (`build/flow20`), and run 11
+(`runs/011-rebuild-own-drop-check-and-signoff-groups.rst`) rebuilt both
+levels from them on a new machine, in 21 minutes, with the same flow
+figures: tile setup +1.70 ps and hold +5.60 ps, top setup -80.29 ps (TNS
+-55.6 ns) and hold +1.25 ps. The top has not had a whole sign-off run that
+ended. Run 11's, on the rebuilt layout, was ended by the kernel after
+1 h 31 min when the machine's memory ran out, and the top was then judged
+in groups (`runs/011-signoff-wru.txt`). On that layout, lock, size, design,
+structure, bench, coverage, equiv, gate-level runs, placement, rtl, power,
+crossings, grid, parasitics, electrical and corners pass, and sign-off's
+DRC finds no violation in the 1,307 of 6,534 windows it draws, with the
+0.312 um M5 straps.
+Open are mutants (25 of 30), slack (setup -68.2 ps in func and mbist at the
+slow corner, 1,895 ends; hold +5.0 ps), the drop (VDD 1.61%, VSS 1.71% at
+the tile instances in func and mbist, `tool:` rows, since sign-off draws each tile's current
+at the ends and the middle of its pin straps) and routing (the strips that ran
+list 679 router markers on M2 to M7 that the router's own check does not
+report). LVS, macros and the four timing audits were not run on this
+layout (they passed on run 10's `build/flow17`), and levels, goals and
+record need whole runs at both levels.
 
-Run 10 also changed the top's flow (commits 7a76b7d, c037e90 and b1f1802):
-M5 straps of 0.312 um, whose via stacks no longer break M7.W.3 (a scratch
-run of the kit's deck on a crop of the spine; sign-off's DRC has not run on
-them), routed and ECO hold repairs that mend misses only (the top now holds
-34,578 hold buffers, against 80,708), a 10 ps hold margin in the top's ECO
-rounds, and each rail's supply bumps on a 38.7 um grid. The committed files
-now build `build/flow20`, which has had no whole sign-off run: the flow
-reads setup -80.29 ps and hold +1.25 ps, sign-off's slack group reads setup
--68.2 ps in func and mbist at the slow corner (1,895 ends) with hold met
-(+4.97 ps) and its electrical check passes, and the drop with
-the new bumps read VDD 1.61% and VSS 1.71% on `build/flow18` (the same grid
-and bumps). The top's setup does not close with either flow: its worst
-paths run from the spill and row input ports, whose budgets count from the
-registers' mean clock arrival, about 0.84 ns down the top's tree at the
-slow corner (841.7 ps in `build/flow20`), with no reconvergence credit, so
-the derates on both ends of such a path cost it about 80 ps.
+The project's own drop check (`make check-ir`) stands in for sign-off's at
+the top. It draws each tile's current along its pin straps, through their
+1,595 M7 crossings a rail, and reads VDD 0.724% and VSS 0.759% in func and
+mbist on the rebuilt layout, against 1.5%. The top's setup does not close:
+its worst paths run from the spill and row input ports, whose budgets count
+from the registers' mean clock arrival, about 0.84 ns down the top's tree
+at the slow corner, with no reconvergence credit, so the derates on both
+ends of such a path cost it about 80 ps. Run 12
+(`runs/012-top-clock-mux-hold-trim-and-clock-taps.rst`) took the flow's
+figure to -58.8 ps with three flow changes, but sign-off read -80.6 ps and
+shift-mode hold failed on that layout, so those changes were not landed.
 
 ![The top's supply grid over a 36 x 23 um window of the spine (run 10, build/flow20, drawn by flow/grid_picture.py): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
 
-Figures are from run 10's whole sign-off run of the top on `build/flow17`
-(RTL of commit 43c1f74, the flow of commit 4497fac) and run 8 for the tile
-(`build/flow13`'s tile, which `build/flow17` and `build/flow20` reuse),
-unless a row names another run or layout.
+Figures are from run 11's sign-off groups on the rebuilt top
+(`build/flow`, the layout of run 10's `build/flow20`) and run 8 for the tile
+(`build/flow13`'s tile, which run 11 rebuilt with the same flow figures),
+unless a row names another run or layout. They were read at commit 61072a8
+and its record commits.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The one
@@ -61,10 +64,10 @@ the outlines are unchanged.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top on `build/flow17`: -78.8 ps in the flow, -59.6 ps in sign-off (647 ends); on `build/flow20`: -80.3 ps in the flow, -68.2 ps in sign-off (1,895 ends) | tile met, top open |
-| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top on `build/flow17`: +4.24 ps in the flow, +6.2 ps in sign-off; on `build/flow20`: +1.25 ps in the flow, +4.97 ps in sign-off (`build/flow18`, with a 4 ps ECO margin: -2.5 ps in sign-off) | met on both top layouts |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (run 8); top on `build/flow17` (run 10's whole run): func and mbist setup -59.6 ps at the slow corner, every other mode and corner met, hold +6.2 ps at worst; on `build/flow20`: func and mbist setup -68.2 ps, hold +4.97 ps | tile met, top open |
-| Router violations | none | tile 0; top 0 | met |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top on `build/flow17`: -78.8 ps in the flow, -59.6 ps in sign-off (647 ends); on `build/flow20` and run 11's rebuild of it: -80.3 ps in the flow, -68.2 ps in sign-off (1,895 ends) | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top on `build/flow17`: +4.24 ps in the flow, +6.2 ps in sign-off; on `build/flow20` and its rebuild: +1.25 ps in the flow, +5.0 ps in sign-off (`build/flow18`, with a 4 ps ECO margin: -2.5 ps in sign-off) | met on both top layouts |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (run 8); top on `build/flow17` (run 10's whole run): func and mbist setup -59.6 ps at the slow corner, every other mode and corner met, hold +6.2 ps at worst; on run 11's rebuild of `build/flow20`: func and mbist setup -68.2 ps at the slow corner, every other mode and corner met, hold +5.0 ps at worst | tile met, top open |
+| Router violations | none | tile 0 in the router and in sign-off's routing check (run 8); top 0 in the router, and sign-off's routing check lists 679 router markers in its first strips on run 11's layout | tile met, top open |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 4,000 (`workload`, seeds 1 to 13); one-row and eight-row groups 4,000 (`short`) | met |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,428 | met |
@@ -77,43 +80,46 @@ the outlines are unchanged.
 | Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top VDD 1.64%, VSS 2.55% on `build/flow17` with 50 um bumps, VDD 1.61%, VSS 1.71% on `build/flow18` with 38.7 um bumps, at the tile instances | tile met, top open |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top in sign-off VDD 1.61%, VSS 1.71% at the tile instances in func (run 11, `build/flow`), where it draws each tile's current at the ends and the middle of its pin straps; top in the own check (`make check-ir`, run 11), with the current along the straps, VDD 0.724%, VSS 0.759% in func and mbist; sign-off's mbist group (run 11) reads the same VDD 1.61% and VSS 1.71% at 0.906 W | tile met, top met in the own check and open in sign-off (`tool:` row) |
 | Coverage, lines and branches | 90% at each level | sign-off's coverage check passes at both levels | met |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | tile 27 of 30 (90%), control draw 15 of 20; top 25 of 30 (83.3%), control draw 18 of 20 | tile met, top open |
-| Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7); top 24 of 24 in run 10's whole run on `build/flow17` | met |
+| Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7, and run 11's tile run); top 24 of 24 in run 10's whole run on `build/flow17` and in run 11's on `build/flow` | met |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass on the tile (run 7) and on the top (run 10's whole run, `build/flow17`); the project's own proofs end undecided at their budget | met by sign-off, own proofs open |
+| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass on the tile (run 7) and on the top (run 10's whole run on `build/flow17`, run 11's on `build/flow`); the project's own proofs end undecided at their budget | met by sign-off, own proofs open |
 | Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Top setup: -59.6 ps in the whole run on `build/flow17` (647 ends), -68.2 ps
-  in sign-off on `build/flow20` (1,895 ends). The worst paths run from the
-  spill and row input ports (`spill_awready` into the sum of
-  `writes_outstanding`, `spill_arready` into `reads_outstanding`), whose
+- Top setup: -68.2 ps in sign-off on run 11's rebuild of `build/flow20`
+  (1,895 ends), -59.6 ps in run 10's whole run on `build/flow17`. The worst
+  paths run from the spill and row input ports (`spill_awready` into the sum
+  of `writes_outstanding`, `spill_arready` into `reads_outstanding`), whose
   budgets count from the registers' mean clock arrival about 0.84 ns down
   the top's tree with no reconvergence credit, and inside the distributor's
-  engine search. Registering the address handshakes before they are counted
-  and keeping the search start as a mask cut those paths in a trial (run
-  10) that was not landed: that layout's clock tree came out 119 ps longer,
-  and its input paths missed by more. The tree's spread between runs, and a
-  shorter top tree, come first.
-- Top drop: at the tile instances only. Sign-off draws each tile's current
-  at the middle of each of its M6 pin straps; VDD 1.61%, VSS 1.71% with the
-  38.7 um bumps.
-- Top DRC: M7.W.3 in the grid's via stacks on `build/flow17`; the committed
-  flow's 0.312 um M5 straps clear it on crops of the spine, and sign-off's
-  DRC has not run on them.
-- Mutants at the top: 25 of 30 against 26 (five survivors, argued equivalent).
-- The unit is more than twice its cell estimate, so the scan chains are about
-  twice their limit; flat timing fails on the top's setup and on one
+  engine search. Run 12's flow changes (a test clock multiplexer with the
+  clock on one pin, a hold trim fix, late launch registers one clock stage
+  up) improved the flow's figure but not sign-off's, and broke shift-mode
+  hold, which the flow does not time. An RTL change that registers the
+  address handshakes (run 10's trial) is still to be judged on a layout
+  whose clock tree matches.
+- Top drop in sign-off: VDD 1.61%, VSS 1.71% at the tile instances, where
+  sign-off draws each tile's current. This is a `tool:` row; the own check
+  reads 0.724% and 0.759%.
+- Top routing check: router markers that the router's own check does not
+  report (Lef58 end-of-line keep-out on M2 and M3, spacing and minimum width
+  on M3 to M7), 679 in the strips that ran in run 11.
+- Mutants at the top: 25 of 30 against 26 (five survivors, argued
+  equivalent).
+- The unit is more than twice its cell estimate, so the scan chains are
+  about twice their limit; flat timing fails on the top's setup and on one
   shift-mode hold path.
-- The whole top run on `build/flow17` had not reached crossings, routing,
-  ir, levels, goals and record; its routing check's first strips list router
-  markers (M2 end-of-line keep-out, minimum width on M3 and M5).
-- Sign-off's DRC and a whole run on the committed flow's `build/flow20`.
+- No whole sign-off run of the top has ended. One takes about five and a
+  half hours alone on this machine and must run alone, since beside another
+  sign-off run the machine's memory runs out. Levels, goals and record need
+  one at each level, and LVS, macros and the four timing audits were not
+  run on run 11's layout.
 
 ## Building
 
@@ -124,6 +130,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 | `make check-routed` | no router violation and no negative slack at either routed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, and no unknown control output after reset (four-state simulation) |
 | `make -j3 check-levels` | flat timing across both levels in every mode, SLVT share, clock latency and skew across the levels |
+| `make check-ir` | the top's supply drop with each tile's current drawn along its pin straps, in func and mbist (the project's own check) |
 | `make power-sources` | the top's supply bump points for sign-off, from its floorplan |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make equiv` | proves the last netlist of each level equal to the RTL |
