@@ -253,9 +253,10 @@ absent and are taken as zero by the fabric.
      - Read data
 
 A burst never crosses a 4 KiB boundary. Write data of a burst follows its
-address in order, and the bursts' data is not interleaved. Each engine's
-transactions carry its engine number as ID, so the fabric returns each
-engine's read data and write responses in order. Reads are not ordered against
+address in order and can be offered before the address is accepted. The
+bursts' data is not interleaved. Each engine's transactions carry its engine
+number as ID, so the fabric returns each engine's read data and write
+responses in order. Reads are not ordered against
 writes: an engine reads a spilled group back only after the write responses of
 all of that group's rows and peer ends have arrived. ``spill_bready`` and
 ``spill_rready`` are high whenever the port is out of reset, because every read
@@ -295,12 +296,13 @@ data are accepted in whichever cycles they arrive, and the write is performed
 and answered once both are in. A read address is accepted when no read
 response is waiting. Address bits ``[1:0]``
 are ignored. Byte strobes select the bytes written. An address outside the map
-gives SLVERR; its read data is zero and its write has no effect. When a read and
+gives SLVERR; its read data is zero and its write has no effect. A write to a
+read-only register is answered OKAY and has no effect. When a read and
 a write of one register are accepted in the same cycle, the read returns the
 value from before the write.
 
-No handshake signal of the register port is high while either domain is in
-reset. A transfer in flight when ``reg_rst_n`` falls is abandoned.
+The port closes when either reset is asserted, as given in Resets. A transfer
+in flight when ``reg_rst_n`` falls is abandoned.
 
 Register map
 ~~~~~~~~~~~~
@@ -322,7 +324,7 @@ Register map
      - ``STATUS``
      - RO
      - 0x1
-     - [0] idle, [1] memory test running, [2] spill configuration change pending, [3] any ``ERROR`` bit set
+     - [0] idle (a running memory test does not clear it, see [1]), [1] memory test running, [2] spill configuration change pending, [3] any ``ERROR`` bit set
    * - 0x010
      - ``Q_FUNCTION``
      - RW
@@ -362,7 +364,7 @@ Register map
      - ``SPILL_SHIFT``
      - RW
      - 20
-     - [4:0] log2 of the per-engine region in bytes (staging); below 12 acts as 12, above 30 as 30
+     - [4:0] log2 of the per-engine region in bytes (staging); below 12 acts as 12, above 30 as 30, but the value written reads back, as it does in ``ACTIVE_SPILL_SHIFT``
    * - 0x030
      - ``COMMIT``
      - WO
@@ -407,14 +409,15 @@ Register map
      - ``BIST_TILE0`` to ``BIST_TILE5``
      - RO
      - 0
-     - [0] done, [1] pass, [7:4] first failing macro, [15:8] first failing address
+     - [0] done, [1] pass, [7:4] first failing macro, [15:8] first failing address ([15:4] read 0 when the tile passes)
 
 Tiles 0 to 5 are ``u_tile_n0``, ``u_tile_n1``, ``u_tile_n2``, ``u_tile_s0``,
 ``u_tile_s1`` and ``u_tile_s2``. Engine ``e`` is engine ``e mod 2`` of tile
-``e / 2``. ``ERROR``, the counters and the active set live in the core domain
-and are cleared by ``rst_n``; the staging registers and ``BIST_CTRL`` live in
-the register domain and are cleared by ``reg_rst_n``. A counter read returns a
-value at most eight core cycles old.
+``e / 2``. ``ERROR``, the counters, the active set, ``BIST_STATUS`` and the
+tile status registers live in the core domain and are cleared by ``rst_n``. The
+staging registers and ``BIST_CTRL`` live in the register domain and are cleared
+by ``reg_rst_n``. A counter read returns a value at most eight core cycles old.
+Bits outside the listed fields read 0 and ignore writes.
 
 Query configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,17 +427,20 @@ response of a ``COMMIT`` with bit 0 is given once the core domain has copied
 the staging registers. A group whose first row is accepted after that response
 uses the new set; a group whose first row was accepted before the ``COMMIT``
 write data was accepted uses the old one; a group in between uses one of the
-two, whole.
+two, whole. ``rst_n`` clears the active set even when it meets a ``COMMIT`` in
+flight, whose response can then come after the reset.
 
 Spill configuration
 ~~~~~~~~~~~~~~~~~~~
 
-A ``COMMIT`` with bit 1 is answered at once and sets ``STATUS[2]``. The new
-base and shift are applied when no engine holds a spilled group, and
-``STATUS[2]`` then clears. While the change is pending and no group is open at
-the input, ``row_ready`` stays low, so no new group starts. Rows that continue
-an open group still flow, and so does the beat that ends it, because refusing
-that beat could hold a spilled group open for ever.
+A ``COMMIT`` with bit 1 is answered at once and sets ``STATUS[2]``. The base
+and shift staged at the ``COMMIT`` are applied when no engine holds a spilled
+group, and ``STATUS[2]`` then clears. While the change is pending and no group
+is open at the input, ``row_ready`` stays low, so no new group starts. Rows that
+continue an open group still flow, and so does the beat that ends it, because
+refusing that beat could hold a spilled group open for ever. A new group that
+starts in the beat that ends the open group waits inside the unit until the
+change is applied.
 
 Memory test
 ~~~~~~~~~~~
@@ -443,12 +449,12 @@ Writing ``BIST_CTRL`` with bit 0 set starts the March C- test on every macro
 of every tile, in the session mode of bit 1 of the same write. The start is
 accepted only when the unit is idle (``STATUS[0]``): no row between the row
 input and the banks, no group held by any engine, no result waiting in the
-merger, and no spill transaction open. Otherwise it is refused:
-``BIST_STATUS[3]`` is set, nothing else changes, and the stream goes on
-untouched. An accepted start clears ``BIST_STATUS[3:1]`` and the tile status
-registers, sets ``BIST_STATUS[0]``, and holds ``row_ready`` low until every
-tile is done. The test overwrites the banks, whose contents are not used after
-it.
+merger, and no spill transaction open. Otherwise, and always while a test
+runs, the start is refused. A refused start sets ``BIST_STATUS[3]`` and changes
+nothing else, and the stream goes on untouched. An accepted start clears
+``BIST_STATUS[3:1]`` and the tile status registers, sets ``BIST_STATUS[0]``,
+and holds ``row_ready`` low until every tile is done. The test overwrites the
+banks, whose contents are not used after it.
 
 March C- is ``w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0``,
 one operation a cycle over 256 words, with all-zero and all-one words. The
@@ -462,7 +468,8 @@ Spill memory layout
 
 Engine ``e`` owns the region at ``SPILL_BASE + e * 2^SPILL_SHIFT``, split into
 two halves of ``2^(SPILL_SHIFT-1)`` bytes. Spilled groups of one engine use the
-halves in turn. In a half at address ``H``:
+halves in turn, and an engine's first spilled group after ``rst_n`` uses the
+lower half. In a half at address ``H``:
 
 .. list-table::
    :header-rows: 1
@@ -472,14 +479,17 @@ halves in turn. In a half at address ``H``:
    * - ``H + 16 p``
      - Record of row ``p``: [31:0] row ID, [95:32] payload, [127:96] rank
    * - ``H + 2^(SPILL_SHIFT-2) + 4 k``
-     - End position of peer group ``k`` of the group
+     - ``peer_end`` of peer group ``k``, for every peer group but the last
 
 When a spilled group has an odd number of rows, the record after its last row
 is written as zero.
 
 A half holds at most ``M = 2^(SPILL_SHIFT-6)`` rows. A group of more than
-``M`` rows sets ``ERROR.spill_overflow`` and is dropped whole: none of its rows
-gives a result, and all of them are counted in ``DROPPED_ROWS``.
+``M`` rows is dropped whole, and none of its rows gives a result.
+``ERROR.spill_overflow`` is set once, when the group is found to pass ``M``
+rows. All its rows are counted in ``DROPPED_ROWS``, at up to four a cycle for
+each engine from then on, so ``DROPPED_ROWS`` and ``STATUS[0]`` settle up to
+``M/4`` cycles after the group's end.
 
 A group of at most 1,024 rows never uses the spill port. A group that goes past
 1,024 rows spills from its 1,025th row on. Its rows still pass through the
@@ -509,7 +519,7 @@ Resets
      - Core domain
    * - ``spill_aresetn``
      - 16 ``clk`` cycles
-     - The spill port's channel state at once, with no drain
+     - The spill port's channel state within two ``clk`` cycles, with no drain
      - Everything else
 
 Each reset is registered at the east edge and passed on through a pipeline of
@@ -517,19 +527,25 @@ at most four stages, so 16 core cycles reach every register that it clears and
 flush the ingest, emission, divider and merger pipelines. Every clock-gate
 enable is forced on while its domain's reset is asserted.
 
-While ``rst_n`` is low or its pipeline is still active, ``row_ready`` and
-``res_valid`` are low and the register port accepts nothing. On ``rst_n`` the
-spill port first drains: it issues no new address, finishes every accepted
-write burst with ``spill_wstrb`` zero, and accepts and discards every
-outstanding read and write response. The core domain counts as in reset until
-the drain ends, which takes at most 16 write beats plus the fabric's longest
-response time after ``rst_n`` falls. ``spill_aresetn`` must be asserted at power-up
+From the fourth ``clk`` edge at which ``rst_n`` is low until its pipeline is
+done, ``row_ready`` and ``res_valid`` are low. Rows taken at the first three
+such edges are cleared by the reset and give no result. The register port takes
+no transfer after the first ``reg_clk`` edge at which either reset is low, until
+that reset's pipeline is done. With ``rst_n`` alone, a register transfer in
+flight is answered after the core reset, and a read answered so returns the
+value of the cycle that accepted it.
+
+On ``rst_n`` the spill port first drains. It issues no new address, finishes
+every accepted write burst with ``spill_wstrb`` zero, and accepts and discards
+every outstanding read and write response. Responses discarded in the drain set
+no ``ERROR`` bit. The core domain counts as in reset until the drain ends, which
+takes at most 16 bursts of 16 write beats plus the fabric's longest response
+time after ``rst_n`` falls. ``spill_aresetn`` must be asserted at power-up
 together with ``rst_n``, because the spill port cannot tell a power-up state
 from one with transactions open.
 
-While ``reg_rst_n`` is low or its pipeline is still active, the register port
-accepts nothing. A core-domain operation already started (a commit being
-copied, a memory test) completes.
+A core-domain operation already started when ``reg_rst_n`` falls (a commit
+being copied, a memory test) completes.
 
 After a reset of minimum length, from any state, the domain behaves as after
 power-up. The first transfer may be offered in the first cycle after a reset

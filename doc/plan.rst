@@ -360,7 +360,7 @@ registers see the reset edge.
 
 The spill port drains on ``rst_n``. Because it cannot tell a power-up state from
 one with transactions open, it has its own reset, ``spill_aresetn``, which
-clears its channel logic at once and is asserted at power-up.
+clears its channel logic within two ``clk`` cycles and is asserted at power-up.
 
 Memory test
 -----------
