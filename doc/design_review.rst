@@ -74,7 +74,7 @@ Findings R1 to R13 come from the first review and S1 to S6 from the second.
    * - R12
      - With ``rst_n`` low and ``reg_rst_n`` high a commit is acknowledged and lost.
      - serious
-     - The register port accepts nothing while either domain is in reset; the active set lives in the core domain.
+     - The register port takes no transfer after the first ``reg_clk`` edge at which either reset is low; the active set lives in the core domain.
      - ``reset_reg``
    * - R13
      - A flop behind a closed clock gate sees no edge during reset and keeps a stale valid bit.
@@ -99,7 +99,7 @@ Findings R1 to R13 come from the first review and S1 to S6 from the second.
    * - S4
      - At power-up the spill port's counters hold random values and its drain waits for responses that never come.
      - serious
-     - A separate ``spill_aresetn`` clears the channel logic at once; the drain is for ``rst_n`` alone.
+     - A separate ``spill_aresetn`` clears the channel logic within two ``clk`` cycles; the drain is for ``rst_n`` alone.
      - ``reset_core``; gate-level runs from random start states
    * - S5
      - A group holds all 1,024 slots with its end unknown; the next row needs a credit that only spilling can free, and spilling waits for that row.
