@@ -226,7 +226,7 @@ check-floorplan: check-floorplan-wru_tile check-floorplan-wru
 
 check-floorplan-%: $(BUILD)/%/placed.def
 	$(call check_env,$*,$<) $(call openroad_cmd,scripts/check_floorplan.tcl) > $(BUILD)/$*/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(ok|FAIL|check_floorplan| )" $(BUILD)/$*/check_floorplan.log; test $$status -eq 0
+	  status=$$?; grep -E "^(ok|FAULT|END| )" $(BUILD)/$*/check_floorplan.log; test $$status -eq 0
 
 # pictures of the placed levels
 picture_env = PICTURE_DEF=$(BUILD)/$(1)/placed.def PICTURE=$(BUILD)/$(1)/placed.png PICTURE_RESOLUTION=$(2) BLOCK_LEFS="$($(1)_BLOCK_LEFS)"

@@ -1,9 +1,10 @@
 set level $::env(LEVEL)
 set failures 0
 
-proc fail {text} {
-  global failures
-  puts "FAIL $text"
+# Each failure names its key, which signoff/pending may list as a miss.
+proc fail {item text} {
+  global failures level
+  puts "FAULT check-floorplan-$level-$item: $text"
   incr failures
 }
 
@@ -40,13 +41,13 @@ set target [expr {$level eq "wru_tile" ? $::env(TILE_UTILIZATION) : 0.0}]
 if {$level eq "wru_tile"} {
   # the floorplan is sized at the target, and repair may add up to 10 points
   if {$utilization < $target - 0.02 || $utilization > $target + 0.10} {
-    fail [format "utilization %.3f, target %.2f" $utilization $target]
+    fail utilization [format "utilization %.3f, target %.2f" $utilization $target]
   } else {
     pass [format "utilization %.3f, target %.2f" $utilization $target]
   }
 } else {
   if {$utilization > 0.80} {
-    fail [format "utilization %.3f over 0.80" $utilization]
+    fail utilization [format "utilization %.3f over 0.80" $utilization]
   } else {
     pass [format "utilization %.3f" $utilization]
   }
@@ -57,7 +58,7 @@ set width [um [expr {$die_xh - $die_xl}]]
 set height [um [expr {$die_yh - $die_yl}]]
 if {$level eq "wru"} {
   if {abs($width / $height - 1.5) > 0.01} {
-    fail [format "die %.1f x %.1f um is no 3:2 rectangle" $width $height]
+    fail die-shape [format "die %.1f x %.1f um is no 3:2 rectangle" $width $height]
   } else {
     pass [format "die %.1f x %.1f um" $width $height]
   }
@@ -73,23 +74,23 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   set box [$inst getBBox]
   if {[$box xMin] < $die_xl || [$box yMin] < $die_yl || [$box xMax] > $die_xh || [$box yMax] > $die_yh} {
-    fail "$name lies outside the die"
+    fail macro-outside "$name lies outside the die"
   }
   lassign [$inst getLocation] x y
   if {$x % 1 != 0 || $y % 1 != 0} {
-    fail "$name is off the manufacturing grid"
+    fail macro-grid "$name is off the manufacturing grid"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
-    fail "$name is not fixed ([$inst getPlacementStatus])"
+    fail macro-fixed "$name is not fixed ([$inst getPlacementStatus])"
   }
   if {$level eq "wru_tile"} {
     if {$orient ni {R0 MY}} {
-      fail "$name is turned $orient, not R0 or MY"
+      fail macro-orientation "$name is turned $orient, not R0 or MY"
     }
   } else {
     set expected [expr {[string match *_n* $name] ? "MX" : "R0"}]
     if {$orient ne $expected} {
-      fail "$name is $orient, not $expected"
+      fail macro-orientation "$name is $orient, not $expected"
     }
   }
 }
@@ -110,12 +111,12 @@ if {$level eq "wru_tile"} {
     }
   }
   if {$macros != 16 || $facing != 8} {
-    fail "$macros macros with $facing facing pairs, expected 16 and 8"
+    fail macro-arrangement "$macros macros with $facing facing pairs, expected 16 and 8"
   } else {
     pass "16 macros in 8 facing pairs, R0 beside MY"
   }
 } elseif {$macros != 6} {
-  fail "$macros tiles, expected 6"
+  fail macro-arrangement "$macros tiles, expected 6"
 } else {
   pass "6 tiles, north MX and south R0"
 }
@@ -141,7 +142,7 @@ foreach bterm [$block getBTerms] {
   if {$side ne $expected} { lappend wrong "$name ($side)" }
 }
 if {[llength $wrong]} {
-  fail "[llength $wrong] pins off their edge, such as [lrange $wrong 0 4]"
+  fail pin-sides "[llength $wrong] pins off their edge, such as [lrange $wrong 0 4]"
 } else {
   pass "every signal pin on its edge"
 }
@@ -166,7 +167,7 @@ if {$level eq "wru"} {
     if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} { incr outside }
   }
   if {$outside} {
-    fail "$outside row and result pins outside the spine"
+    fail spine-pins "$outside row and result pins outside the spine"
   } else {
     pass "row and result pins at the spine"
   }
@@ -187,14 +188,14 @@ if {$level eq "wru"} {
     set box [$inst getBBox]
     if {[$box xMax] > $kxl && [$box xMin] < $kxh && [$box yMax] > $kyl && [$box yMin] < $kyh} { incr inside }
   }
-  if {$inside} { fail "$inside instances inside the TSV keep-out" } else { pass "no instance inside the TSV keep-out" }
+  if {$inside} { fail tsv-instances "$inside instances inside the TSV keep-out" } else { pass "no instance inside the TSV keep-out" }
 
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMin] <= $kxl && [$box yMin] <= $kyl && [$box xMax] >= $kxh && [$box yMax] >= $kyh} { set covered 1 }
   }
-  if {!$covered} { fail "no placement blockage covers the TSV keep-out" } else { pass "placement blockage over the TSV keep-out" }
+  if {!$covered} { fail tsv-placement-blockage "no placement blockage covers the TSV keep-out" } else { pass "placement blockage over the TSV keep-out" }
 
   set layers {}
   foreach obstruction [$block getObstructions] {
@@ -207,7 +208,7 @@ if {$level eq "wru"} {
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {$layer ni $layers} { lappend missing $layer }
   }
-  if {[llength $missing]} { fail "no routing blockage on [join $missing {, }] over the TSV keep-out" } else { pass "routing blocked on M1 to M7 over the TSV keep-out" }
+  if {[llength $missing]} { fail tsv-routing-blockage "no routing blockage on [join $missing {, }] over the TSV keep-out" } else { pass "routing blocked on M1 to M7 over the TSV keep-out" }
 
   set wires 0
   foreach net [$block getNets] {
@@ -218,7 +219,7 @@ if {$level eq "wru"} {
       }
     }
   }
-  if {$wires} { fail "$wires supply shapes on M1 to M7 inside the TSV keep-out" } else { pass "no supply shape below M8 inside the TSV keep-out" }
+  if {$wires} { fail tsv-supply "$wires supply shapes on M1 to M7 inside the TSV keep-out" } else { pass "no supply shape below M8 inside the TSV keep-out" }
 }
 
 # scan chains
@@ -271,23 +272,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths $length
   if {!$ended} {
-    fail "chain $port breaks after $length flops"
-  } elseif {$length == 0 || $length > $::env(SCAN_CHAIN_LIMIT)} {
-    fail "chain $port holds $length flops, limit $::env(SCAN_CHAIN_LIMIT)"
+    fail chain-break "chain $port breaks after $length flops"
+  } elseif {$length == 0} {
+    fail chain-empty "chain $port holds no flop"
   }
+}
+
+# chain length, one line for the level
+set limit $::env(SCAN_CHAIN_LIMIT)
+set long [lmap length $lengths { expr {$length > $limit ? $length : [continue]} }]
+if {[llength $long]} {
+  fail chain-length "[llength $long] of $chains chains over $limit flops, the longest [tcl::mathfunc::max {*}$long]"
+} else {
+  pass "$chains chains within $limit flops"
 }
 set unchained 0
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} { incr unchained }
 }
-if {$unchained} { fail "$unchained flops are not scan flops" }
+if {$unchained} { fail unscanned-flops "$unchained flops are not scan flops" }
 puts "     chain lengths $lengths"
 
 # routing layers and supply pins
 set top_layer [expr {$level eq "wru_tile" ? "M6" : "M7"}]
 set settings [expr {$level eq "wru_tile" ? $::env(TILE_LAYERS) : $::env(TOP_LAYERS)}]
 if {[lindex [split $settings -] end] ne $top_layer} {
-  fail "signal layers $settings, top layer must be $top_layer"
+  fail signal-layers "signal layers $settings, top layer must be $top_layer"
 } else {
   pass "signal layers $settings"
 }
@@ -303,7 +313,7 @@ foreach net [$block getNets] {
 }
 set found [lsort -unique $found]
 if {![llength $found] || [llength [lmap layer $found { expr {$layer in $supply_layers ? [continue] : $layer} }]]} {
-  fail "supply pins on {$found}, expected $supply_layers"
+  fail supply-pins "supply pins on {$found}, expected $supply_layers"
 } else {
   pass "supply pins on $found"
 }
@@ -318,11 +328,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {[llength $high]} { fail "pins above $top_layer: [lrange $high 0 4]" } else { pass "no signal pin above $top_layer" }
+if {[llength $high]} { fail pin-layers "pins above $top_layer: [lrange $high 0 4]" } else { pass "no signal pin above $top_layer" }
 
-if {$failures} {
-  puts "check_floorplan $level: $failures failed"
-  exit 1
-}
-puts "check_floorplan $level: passed"
-exit 0
+puts "END check_floorplan $level: $failures failed"
+exit [expr {$failures ? 1 : 0}]

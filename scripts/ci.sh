@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs every CI step, in two waves that fit the machine's cores, and closes
-# with a count. A step that fails is a miss when signoff/pending lists its
-# name as a key (the project's own keys have no colon); otherwise it fails CI.
+# with a count. A step that fails is a miss only when each failure in its log
+# names a key that signoff/pending lists (the project's own keys have no
+# colon) and nothing else went wrong in it (scripts/step_verdict.py).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,28 +18,31 @@ start() {
   pids[$name]=$!
 }
 
-listed() {
-  grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
 passed=0
 failed=0
 missed=0
 finish() {
-  local name
+  local name status verdict
   for name in "$@"; do
-    if wait "${pids[$name]}"; then
-      echo "pass  $name"
-      passed=$((passed + 1))
-    elif listed "$name"; then
-      echo "miss  $name (listed in signoff/pending)"
-      tail -5 "$out/$name.log" | sed 's/^/        /'
-      missed=$((missed + 1))
-    else
-      echo "FAIL  $name"
-      tail -20 "$out/$name.log" | sed 's/^/        /'
-      failed=$((failed + 1))
-    fi
+    status=0
+    wait "${pids[$name]}" || status=$?
+    verdict=$(python3 scripts/step_verdict.py "$status" "$out/$name.log" 2>&1)
+    case $verdict in
+      pass)
+        echo "pass  $name"
+        passed=$((passed + 1))
+        ;;
+      miss\ *)
+        echo "miss  $name: ${verdict#miss } (listed in signoff/pending)"
+        grep -E "^FAULT " "$out/$name.log" | sed 's/^/        /'
+        missed=$((missed + 1))
+        ;;
+      *)
+        echo "FAIL  $name: $verdict"
+        tail -20 "$out/$name.log" | sed 's/^/        /'
+        failed=$((failed + 1))
+        ;;
+    esac
   done
 }
 

@@ -136,6 +136,9 @@ foreach instance $::env(TILE_INSTANCES) {
 lassign [judge $offsets $::env(MEAN_LIMIT) mean] mean_verdict mean_text
 lassign [judge $worst_skew $::env(SKEW_LIMIT) skew] skew_verdict skew_text
 set verdict [expr {"FAIL" in [list $mean_verdict $skew_verdict] ? "FAIL" : "PASS"}]
+set faults {}
+if {$mean_verdict eq "FAIL"} { lappend faults "check-levels-clock-mean: $::env(SESSION) $mean_text" }
+if {$skew_verdict eq "FAIL"} { lappend faults "check-levels-clock-skew: $::env(SESSION) $skew_text" }
 set figures [list [format "top mean %.1f ps" [dict get $mean top]] $mean_text $skew_text]
-result $verdict "$::env(SESSION): [join $figures {, }]"
+result $verdict "$::env(SESSION): [join $figures {, }]" $faults
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

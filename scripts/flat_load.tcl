@@ -7,9 +7,14 @@
 set summary $::env(REPORT).summary
 file delete -force $summary
 
-proc result {verdict text} {
+# The first line of the summary is the verdict, and each failure follows on
+# a line of its own that names its key.
+proc result {verdict text {faults {}}} {
   set channel [open $::summary w]
   puts $channel "$verdict $text"
+  foreach fault $faults {
+    puts $channel "FAULT $fault"
+  }
   close $channel
   puts "$verdict $text"
 }

@@ -6,6 +6,7 @@ set names {max setup min hold}
 set report [open $::env(REPORT).rpt w]
 puts $report "$::env(SESSION), parasitics $parasitics"
 set figures {}
+set faults {}
 set verdict PASS
 
 foreach side $sides {
@@ -42,10 +43,13 @@ foreach side $sides {
   with_output_to_variable text [list report_checks -path_delay $side -group_path_count 2 -digits 1 -fields {input_pin fanout}]
   puts $report $text
 
-  if {$worst < 0} { set verdict FAIL }
+  if {$worst < 0} {
+    set verdict FAIL
+    lappend faults "check-levels-$::env(MODE)-$check: $::env(SESSION) $check WNS $worst ps, TNS $tns ps, $failing ends, worst path $crossing"
+  }
   lappend figures "$check WNS $worst ps TNS $tns ps ($failing ends, worst path $crossing)"
 }
 close $report
 
-result $verdict "$::env(SESSION): [join $figures {; }]"
+result $verdict "$::env(SESSION): [join $figures {; }]" $faults
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

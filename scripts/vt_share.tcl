@@ -46,13 +46,21 @@ set rows [list \
 puts [format "%-9s %9s %9s %7s" level cells SLVT share]
 set verdict PASS
 set figures {}
+set faults {}
 foreach row $rows {
   lassign $row level logic slvt
   set share [expr {100.0 * $slvt / $logic}]
   set state [expr {$share > $limit ? "over" : "within"}]
-  if {$state eq "over"} { set verdict FAIL }
   puts [format "%-9s %9d %9d %6.2f%% %s" $level $logic $slvt $share $state]
+  if {$state eq "over"} {
+    set verdict FAIL
+    lappend faults [format "check-levels-slvt-share: %s %.2f%% over %s%%" $level $share $limit]
+  }
   lappend figures [format "%s %.2f%%" $level $share]
 }
 puts "SLVT share: $verdict [join $figures {, }] (limit $limit%, unit = $copies tiles + top)"
+foreach fault $faults {
+  puts "FAULT $fault"
+}
+puts "END SLVT share: [llength $faults] failed"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
