@@ -258,13 +258,31 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # test targets
+# A case's check log is judged as CI judges a step, against the cases' own
+# pending list, and printed indented so that CI reads none of its lines.
+case_verdict = python3 scripts/step_verdict.py --pending tests/cases/pending
+case_lines = grep -E "^(FAULT|END) " $(1) | sed 's/^/  /'
 
-# A placed tile with one SRAM turned to R180 must fail the floorplan check.
+# With the chain limit at 100 flops the placed tile fails on chain length
+# alone, a listed miss. The same tile with one SRAM turned to R180 must fail
+# the floorplan check on that macro too, and fail CI.
+BAD_CHAIN_LIMIT = 100
+
 check-floorplan-bad: $(BUILD)/wru_tile/placed.def
-	tclsh tests/cases/turn_macro.tcl $(BUILD)/wru_tile/placed.def $(BUILD)/wru_tile/turned.def
-	$(call check_env,wru_tile,$(BUILD)/wru_tile/turned.def) $(call openroad_cmd,scripts/check_floorplan.tcl) > $(BUILD)/wru_tile/check_turned.log 2>&1; \
-	  status=$$?; grep FAIL $(BUILD)/wru_tile/check_turned.log; \
-	  if [ $$status -ne 1 ] || ! grep -q "is turned R180" $(BUILD)/wru_tile/check_turned.log; then echo "turned macro not caught"; exit 1; fi
+	SCAN_CHAIN_LIMIT=$(BAD_CHAIN_LIMIT) $(call check_env,wru_tile,$<) $(call openroad_cmd,scripts/check_floorplan.tcl) \
+	  > $(BUILD)/wru_tile/check_chains.log 2>&1; \
+	  status=$$?; $(call case_lines,$(BUILD)/wru_tile/check_chains.log); \
+	  verdict=$$($(case_verdict) $$status $(BUILD)/wru_tile/check_chains.log); echo "chains over $(BAD_CHAIN_LIMIT): $$verdict"; \
+	  test "$$verdict" = "miss check-floorplan-wru_tile-chain-length" || { echo "listed chain length not taken as a miss"; exit 1; }
+	tclsh tests/cases/turn_macro.tcl $< $(BUILD)/wru_tile/turned.def
+	SCAN_CHAIN_LIMIT=$(BAD_CHAIN_LIMIT) $(call check_env,wru_tile,$(BUILD)/wru_tile/turned.def) $(call openroad_cmd,scripts/check_floorplan.tcl) \
+	  > $(BUILD)/wru_tile/check_turned.log 2>&1; \
+	  status=$$?; $(call case_lines,$(BUILD)/wru_tile/check_turned.log); \
+	  verdict=$$($(case_verdict) $$status $(BUILD)/wru_tile/check_turned.log); echo "turned macro: $$verdict"; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAULT check-floorplan-wru_tile-macro-orientation: .* is turned R180" $(BUILD)/wru_tile/check_turned.log \
+	    || ! grep -q "^FAULT check-floorplan-wru_tile-chain-length: " $(BUILD)/wru_tile/check_turned.log; then \
+	    echo "turned macro not caught"; exit 1; fi; \
+	  test "$${verdict%% *}" = FAIL || { echo "turned macro excused by the listed chain length"; exit 1; }
 
 # Each level's netlist from its last layout stage must be proved equal to
 # its RTL.
@@ -305,12 +323,27 @@ check-routed: check-routed-wru_tile check-routed-wru
 check-routed-%: $(BUILD)/%/8_final.odb
 	tclsh scripts/check_routed.tcl $* $(BUILD)/$*/7_eco.log $(BUILD)/$*/8_final.timing.txt
 
-# a route log with violations and a report with negative hold must fail
+# Negative setup alone at the top is a listed miss. Router violations and
+# negative hold must fail the check and CI, beside the setup miss too, and a
+# missing timing report fails with no key.
+routed_case = tclsh scripts/check_routed.tcl wru tests/cases/routed_bad/$(1) tests/cases/routed_bad/$(2) \
+  > $(BUILD)/routed_bad/$(3).log 2>&1; status=$$?; $(call case_lines,$(BUILD)/routed_bad/$(3).log); \
+  verdict=$$($(case_verdict) $$status $(BUILD)/routed_bad/$(3).log); echo "$(3): $$verdict"
+
 check-routed-bad:
-	@mkdir -p $(BUILD)
-	tclsh scripts/check_routed.tcl bad tests/cases/routed_bad/route.log tests/cases/routed_bad/timing.txt \
-	  > $(BUILD)/check_routed_bad.log; status=$$?; cat $(BUILD)/check_routed_bad.log; \
-	  test $$status -eq 1 && grep -q "3 router violations, hold slack -2.5 ps" $(BUILD)/check_routed_bad.log
+	@mkdir -p $(BUILD)/routed_bad
+	$(call routed_case,clean_route.log,setup.txt,setup) ; \
+	  test "$$verdict" = "miss check-routed-wru-setup" || { echo "listed setup slack not taken as a miss"; exit 1; }
+	$(call routed_case,route.log,setup.txt,violations_and_setup) ; \
+	  if [ $$status -ne 1 ] || [ "$${verdict%% *}" != FAIL ] \
+	    || ! grep -q "^FAULT check-routed-wru-violations: 3 router violations" $(BUILD)/routed_bad/violations_and_setup.log; then \
+	    echo "router violations not caught beside the setup miss"; exit 1; fi
+	$(call routed_case,route.log,timing.txt,violations_and_hold) ; \
+	  if [ $$status -ne 1 ] || [ "$${verdict%% *}" != FAIL ] \
+	    || ! grep -q "^FAULT check-routed-wru-hold: hold slack -2.5 ps" $(BUILD)/routed_bad/violations_and_hold.log; then \
+	    echo "router violations and negative hold not caught"; exit 1; fi
+	$(call routed_case,clean_route.log,missing.txt,no_report) ; \
+	  if [ $$status -eq 0 ] || [ "$${verdict%% *}" != FAIL ]; then echo "missing timing report not failed"; exit 1; fi
 .PHONY: check-routed check-routed-bad
 
 # own checks: scan shift, four-state reset, and across the levels

@@ -19,7 +19,7 @@ CLOCK_MEAN_LIMIT = 30
 CLOCK_SKEW_LIMIT = 60
 
 .PHONY: check-levels check-flat check-vt-share check-clock-levels
-.PHONY: check-levels-bad check-flat-bad check-vt-share-bad check-clock-levels-bad
+.PHONY: check-levels-bad check-flat-bad check-vt-share-bad check-clock-levels-bad check-levels-step-bad
 
 check-levels: check-flat check-vt-share check-clock-levels
 
@@ -82,11 +82,13 @@ check-clock-levels: $(CLOCK_RESULTS)
 	@tclsh scripts/verdict.tcl "clock levels" $(CLOCK_RESULTS)
 
 # test targets
-# Each passes only when its check fails for the reason that the case sets up.
-check-levels-bad: check-flat-bad check-vt-share-bad check-clock-levels-bad
+# Each passes only when its check fails for the reason that the case sets up,
+# and when CI would judge that failure as the case expects.
+check-levels-bad: check-flat-bad check-vt-share-bad check-clock-levels-bad check-levels-step-bad
 
 # A clock period of 400 ps must fail flat setup in the functional mode by
-# 300 ps or more, since 340 ps are taken off the period.
+# 300 ps or more, since 340 ps are taken off the period. The cases' pending
+# list holds that failure, so CI counts it a miss.
 BAD_PERIOD = 400
 
 $(LEVELS_DIR)/bad/tight_period.sdc: constraints/wru.sdc
@@ -98,9 +100,12 @@ $(LEVELS_DIR)/bad/flat_func_ss.summary: $(LEVELS_DIR)/bad/tight_period.sdc FORCE
 	$(call levels_session,flat_timing.tcl,$(basename $@),$(call flat_env,func,ss,$< constraints/wru_func.sdc,$(basename $@)))
 
 check-flat-bad: $(LEVELS_DIR)/bad/flat_func_ss.summary
-	@tclsh scripts/verdict.tcl "flat timing, period $(BAD_PERIOD) ps" $<; \
-	  if [ $$? -eq 0 ] || ! grep -qE "^FAIL func ss: setup WNS -(3[0-9][0-9]|[4-9][0-9][0-9]|[0-9]{4,})" $<; then \
-	    echo "tight period not caught"; exit 1; fi
+	@tclsh scripts/verdict.tcl "flat timing, period $(BAD_PERIOD) ps" $< > $(LEVELS_DIR)/bad/flat.log; \
+	  status=$$?; sed 's/^/  /' $(LEVELS_DIR)/bad/flat.log; \
+	  verdict=$$($(case_verdict) $$status $(LEVELS_DIR)/bad/flat.log); echo "tight period: $$verdict"; \
+	  if [ $$status -eq 0 ] || ! grep -qE "^FAIL func ss: setup WNS -(3[0-9][0-9]|[4-9][0-9][0-9]|[0-9]{4,})" $<; then \
+	    echo "tight period not caught"; exit 1; fi; \
+	  test "$$verdict" = "miss check-levels-func-setup" || { echo "listed func setup not taken as a miss"; exit 1; }
 
 # A tile netlist with its low-Vt cells turned to SLVT must fail the tile and
 # the unit.
@@ -110,10 +115,13 @@ $(LEVELS_DIR)/bad/wru_tile_slvt.v: $(FLAT_TILE_NETLIST) tests/cases/raise_slvt.t
 
 check-vt-share-bad: $(LEVELS_DIR)/bad/wru_tile_slvt.v
 	@tclsh scripts/vt_share.tcl $(FLAT_TOP_NETLIST) $< $(SLVT_LIMIT_PCT) > $(LEVELS_DIR)/bad/vt_share.log; \
-	  status=$$?; cat $(LEVELS_DIR)/bad/vt_share.log; \
+	  status=$$?; sed 's/^/  /' $(LEVELS_DIR)/bad/vt_share.log; \
+	  verdict=$$($(case_verdict) $$status $(LEVELS_DIR)/bad/vt_share.log); echo "SLVT tile: $$verdict"; \
 	  if [ $$status -eq 0 ] || ! grep -qE "^wru_tile .* over$$" $(LEVELS_DIR)/bad/vt_share.log \
-	    || ! grep -qE "^unit .* over$$" $(LEVELS_DIR)/bad/vt_share.log; then \
-	    echo "SLVT share not caught"; exit 1; fi
+	    || ! grep -qE "^unit .* over$$" $(LEVELS_DIR)/bad/vt_share.log \
+	    || ! grep -q "^FAULT check-levels-slvt-share: unit " $(LEVELS_DIR)/bad/vt_share.log; then \
+	    echo "SLVT share not caught"; exit 1; fi; \
+	  test "$${verdict%% *}" = FAIL || { echo "SLVT share excused"; exit 1; }
 
 # One tile copy read with a slow tile clock net must fail both the mean
 # insertion delay and the skew across its ports.
@@ -128,7 +136,18 @@ $(LEVELS_DIR)/bad/clock_ss.summary: $(LEVELS_DIR)/bad/wru_tile_slow_clock.spef F
 	$(call levels_session,clock_levels.tcl,$(basename $@),$(call clock_env,ss,$(basename $@)) TILE_SPEF_$(SLOW_CLOCK_TILE)=$<)
 
 check-clock-levels-bad: $(LEVELS_DIR)/bad/clock_ss.summary
-	@tclsh scripts/verdict.tcl "clock levels, slow clock in $(SLOW_CLOCK_TILE)" $<; \
-	  if [ $$? -eq 0 ] || ! grep -qE "$(SLOW_CLOCK_TILE) mean [-+][0-9.]+ ps over" $< \
-	    || ! grep -qE "$(SLOW_CLOCK_TILE) skew [-+][0-9.]+ ps over" $<; then \
-	    echo "slow tile clock not caught"; exit 1; fi
+	@tclsh scripts/verdict.tcl "clock levels, slow clock in $(SLOW_CLOCK_TILE)" $< > $(LEVELS_DIR)/bad/clock.log; \
+	  status=$$?; sed 's/^/  /' $(LEVELS_DIR)/bad/clock.log; \
+	  verdict=$$($(case_verdict) $$status $(LEVELS_DIR)/bad/clock.log); echo "slow tile clock: $$verdict"; \
+	  if [ $$status -eq 0 ] || ! grep -qE "$(SLOW_CLOCK_TILE) mean [-+][0-9.]+ ps over" $< \
+	    || ! grep -qE "$(SLOW_CLOCK_TILE) skew [-+][0-9.]+ ps over" $< \
+	    || ! grep -q "^FAULT check-levels-clock-mean: " $< || ! grep -q "^FAULT check-levels-clock-skew: " $<; then \
+	    echo "slow tile clock not caught"; exit 1; fi; \
+	  test "$${verdict%% *}" = FAIL || { echo "slow tile clock excused"; exit 1; }
+
+# The tight period's listed setup miss and the SLVT case's share in one step,
+# as make -k -j3 check-levels would log them, must fail CI.
+check-levels-step-bad: check-flat-bad check-vt-share-bad
+	@cat $(LEVELS_DIR)/bad/flat.log $(LEVELS_DIR)/bad/vt_share.log > $(LEVELS_DIR)/bad/step.log; \
+	  verdict=$$($(case_verdict) 1 $(LEVELS_DIR)/bad/step.log); echo "tight period and SLVT share: $$verdict"; \
+	  test "$${verdict%% *}" = FAIL || { echo "SLVT share excused beside the listed func setup"; exit 1; }
