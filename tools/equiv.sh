@@ -7,10 +7,14 @@ work=$(realpath -m "$EQUIV_DIR")/$LEVEL
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# netlist of the last stage
-STAGE_DB=$STAGE_DB NETLIST_OUT=$work/$LEVEL.v \
-  laypnr -exit -no_splash -threads "$THREADS" flow/netlist.tcl > "$work/netlist.log" 2>&1 \
-  || { tail -20 "$work/netlist.log"; exit 1; }
+# netlist of the last stage, or the one given
+if [ -n "${NETLIST:-}" ]; then
+  cp "$NETLIST" "$work/$LEVEL.v"
+else
+  STAGE_DB=$STAGE_DB NETLIST_OUT=$work/$LEVEL.v \
+    laypnr -exit -no_splash -threads "$THREADS" flow/netlist.tcl > "$work/netlist.log" 2>&1 \
+    || { tail -20 "$work/netlist.log"; exit 1; }
+fi
 
 # reference from the RTL
 lib_args=()
@@ -70,6 +74,7 @@ EOF
   echo "log_file: eqcheck.log"
   echo "threads: $THREADS"
   echo "budget_wall_s: $WALL"
+  if [ -n "${STEPS:-}" ]; then echo "budget_steps: $STEPS"; fi
 } > "$work/job.yaml"
 
 # proof
@@ -78,4 +83,17 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -h "Verdict:" run.log || tail -20 run.log
 echo "$LEVEL: eqcheck exit $status"
+
+# Only an undecided proof (exit 2, INCONCLUSIVE) is a failure with a key,
+# which signoff/pending may list. A difference, a refused input or a tool
+# that could not run fails with none.
+failures=0
+if [ "$status" -ne 0 ]; then
+  failures=1
+  undecided=$(sed -n 's/.*Verdict: INCONCLUSIVE (exit 2): *//p' run.log | head -1)
+  if [ "$status" -eq 2 ] && [ -n "$undecided" ]; then
+    echo "FAULT equiv-$LEVEL-undecided: $undecided"
+  fi
+fi
+echo "END equiv $LEVEL: $failures failed"
 exit $status
