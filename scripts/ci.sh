@@ -85,7 +85,8 @@ start check-x make check-x check-x-bad
 start check-levels make -k -j3 check-levels
 finish check-scan check-x check-levels
 start check-levels-bad make -j3 check-levels-bad
-finish check-levels-bad equiv-wru_tile equiv-wru
+start equiv-bad make equiv-bad
+finish check-levels-bad equiv-bad equiv-wru_tile equiv-wru
 
 echo "$missed listed misses"
 echo "$passed passed, $failed failed"

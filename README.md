@@ -90,7 +90,8 @@ the outlines are unchanged.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. In short:
+Every miss stands in `signoff/pending` with its figure, under the key of the
+one failure that it excuses. In short:
 
 - Top setup: -68.2 ps in sign-off on run 11's rebuild of `build/flow20`
   (1,895 ends), -59.6 ps in run 10's whole run on `build/flow17`. The worst
@@ -139,6 +140,20 @@ Every miss stands in `signoff/pending` with its figure. In short:
 
 Build outputs go to `build/`, which is best made a link to a folder under
 `/var/cache` by hand. Stages rerun when the content of their inputs changes.
+
+The project's own checks print each failure as a line `FAULT key: figure`
+and close with a line `END check: N failed`. The keys name the level and the
+item, such as `check-floorplan-wru-chain-length`, `check-routed-wru-setup`,
+`check-levels-shift-hold` or `equiv-wru-undecided`; an equivalence proof that
+ends undecided is the only equivalence failure with a key. `make ci` counts a
+failed step as a miss only when every failure line in its log names a key
+that `signoff/pending` lists, every check in it reached its closing line with
+that many failures, and make reports no other error
+(`scripts/step_verdict.py`). A crash, a time-out, a missing report, a failure
+without a key or a proved difference fails CI. The bad-input targets
+(`check-floorplan-bad`, `check-routed-bad`, `check-levels-bad`, `equiv-bad`)
+judge their cases in the same way against `tests/cases/pending`, including a
+listed miss beside a second fault that must fail.
 
 ## Tools
 
