@@ -40,6 +40,7 @@ module wru_ring
 
   logic [10:0]          ahead;
   logic [10:0]          written;
+  logic [10:0]          last_offset;
   logic [2:0]           chunk;
   logic [3:0]           chunk_mask;
   logic [3:0]           return_mask;
@@ -48,6 +49,12 @@ module wru_ring
   // next chunk: up to the next multiple of four and below the limit
   assign ahead = 11'd8 - (fetch_slot - consume_slot);
   assign written = read_limit - fetch_slot;
+
+  // The limit falls up to nine slots behind fetch_slot when the open group
+  // spills, and written then wraps to about 2,040. The request therefore
+  // takes the sign of limit - 1 - fetch_slot, which is exact for distances
+  // from -1,023 to 1,024.
+  assign last_offset = read_limit + ~fetch_slot;
 
   always_comb begin
     chunk = 3'd4 - {1'b0, fetch_slot[1:0]};
@@ -62,7 +69,7 @@ module wru_ring
   // A chunk is read only once the buffer has room for all of it. Reading
   // whatever fits would take the banks for one row a cycle and starve the
   // LEAD and LAG streams.
-  assign read_request = (chunk != 3'd0) & (ahead >= 11'(chunk));
+  assign read_request = ~last_offset[10] & (ahead >= 11'(chunk));
   assign read_slot = fetch_slot;
   assign read_tag = TAG_W'({chunk_mask, fetch_slot[2:0]});
   assign return_mask = read_return_tag[6:3];
