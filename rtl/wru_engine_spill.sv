@@ -204,6 +204,7 @@ module wru_engine_spill
   // slots of a row are released after its beat has left and, if it closed a
   // peer group, after its peer end has left the store
   logic [POS_W-1:0]         resolved;
+  logic                     ends_back;
   logic [POS_W-1:0]         safe;
   logic [POS_W-1:0]         released;
   logic [10:0]              released_slots;
@@ -211,7 +212,8 @@ module wru_engine_spill
   logic                     burst_peer;
 
   assign resolved = ended ? rows_total : group_rows - POS_W'(1);
-  assign safe = (peers_back == peers_pushed) ? resolved : last_end;
+  assign ends_back = peers_back == peers_pushed;
+  assign safe = ends_back ? resolved : last_end;
 
   always_comb begin
     released = (sent < safe) ? sent : safe;
@@ -618,6 +620,15 @@ module wru_engine_spill
     end
     if (event_end && phase == DRAIN) begin
       peers_total <= event_peers;
+    end
+    // released must never fall, since the ring reads a step back as a release
+    // of up to 2,047 slots. Rows of an open peer group go as they are sent, so
+    // while every pushed end is back, last_end follows the resolved count (the
+    // closing row of the next end pushed) instead of the last end read.
+    if (event_spill && phase == IDLE) begin
+      last_end <= '0;
+    end else if (ends_back) begin
+      last_end <= resolved;
     end
     if (peer_return) begin
       for (int k = 0; k < 4; k++) begin

@@ -160,7 +160,8 @@ module wru_ring
 
   // in-order release, up to four slots a cycle; the limit is registered
   // because it comes from deep spill and emission logic, and a slot freed one
-  // cycle late costs nothing
+  // cycle late costs nothing. It must never fall: releasable is a distance
+  // modulo 2,048, and a step back reads as a release of up to 2,047 slots.
   logic [10:0] limit;
   logic [10:0] releasable;
 
