@@ -90,7 +90,8 @@
    "+test=bist_traffic",
    "+test=backpressure",
    "+test=overflow",
-   "+test=registers"
+   "+test=registers",
+   "+test=readback"
   ],
   "timescale": "1ns/1ps"
  },

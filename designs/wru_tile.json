@@ -68,7 +68,8 @@
    "+test=bist_traffic",
    "+test=backpressure",
    "+test=overflow",
-   "+test=registers"
+   "+test=registers",
+   "+test=readback"
   ],
   "instance": "dut.u_tile_n0",
   "timescale": "1ns/1ps"

@@ -8,7 +8,8 @@ build=build/tb
 period=0.7407
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload mbist spill short lanes reset_core reset_reg commit bist_traffic backpressure overflow registers)
+  tests=(workload mbist spill short lanes reset_core reset_reg commit bist_traffic backpressure overflow registers
+         readback)
 fi
 
 mkdir -p "$build"

@@ -466,6 +466,16 @@ module wru_tb;
     return $urandom_range(high, low);
   endfunction
 
+  // everything in the pool, each beat after a pause of gap_low to gap_high cycles
+  function automatic void pack_paced(int unsigned fill, int unsigned gap_low, int unsigned gap_high, bit last);
+    bit first = 1;
+    while (row_pool.size() > 0) begin
+      automatic int unsigned rows = (fill == 0) ? $urandom_range(4, 1) : fill;
+      push_beat(rows, last && row_pool.size() <= rows, first ? 0 : int'($urandom_range(gap_high, gap_low)));
+      first = 0;
+    end
+  endfunction
+
   // fill 4 gives full beats, 0 draws 1 to 4 rows a beat
   function automatic void add_traffic(int unsigned groups, int unsigned low, int unsigned high, int unsigned fill,
                                       bit last);
@@ -1635,6 +1645,77 @@ module wru_tb;
     check_counters();
   endtask
 
+  bit long_run;
+
+  function automatic void fabric_defaults();
+    u_fabric.write_latency_min = 2;
+    u_fabric.write_latency_max = 12;
+    u_fabric.read_latency_min = 2;
+    u_fabric.read_latency_max = 12;
+    u_fabric.ready_percent = 100;
+  endfunction
+
+  function automatic void fabric_latency(int unsigned low, int unsigned high);
+    u_fabric.write_latency_min = low;
+    u_fabric.write_latency_max = high;
+    u_fabric.read_latency_min = low;
+    u_fabric.read_latency_max = high;
+  endfunction
+
+  task automatic expect_spill(int unsigned writes_before, int unsigned reads_before, string name);
+    if (u_fabric.write_bursts == writes_before || u_fabric.read_bursts == reads_before)
+      fail($sformatf("%s: %0d spill writes and %0d reads, the group was not spilled and read back", name,
+                     u_fabric.write_bursts - writes_before, u_fabric.read_bursts - reads_before));
+  endtask
+
+  // A spilled group delivered slowly leaves time for the own-record reader to
+  // run ahead while the group is open, so its read-back must still take every
+  // row from the spill port.
+  task automatic test_readback();
+    int unsigned variants;
+    int unsigned writes_before;
+    int unsigned reads_before;
+
+    // 1,047 rows, a full beat every eighth cycle, fabric answering in two
+    commit_query(make_query(2'd3, 1, 0, 0));
+    fabric_latency(2, 2);
+    writes_before = u_fabric.write_bursts;
+    reads_before = u_fabric.read_bursts;
+    make_group(1047, 0);
+    pack_paced(4, 7, 7, 1);
+    wait_results();
+    expect_spill(writes_before, reads_before, "1,047 rows a beat every eighth cycle");
+
+    // slow delivery, slow fabric, later groups on the same engines
+    if (!$value$plusargs("variants=%d", variants))
+      variants = long_run ? 60 : 3;
+    for (int v = 0; v < int'(variants); v++) begin
+      automatic int unsigned rows = $urandom_range(2600, 1025);
+      automatic int unsigned fill = $urandom_range(1) * 4;
+      automatic int unsigned gap_high = $urandom_range(16, 2);
+      automatic int unsigned latency_low = $urandom_range(20, 1);
+      automatic int unsigned latency_high = latency_low + $urandom_range(80);
+      fabric_latency(latency_low, latency_high);
+      u_fabric.ready_percent = $urandom_range(100, 30);
+      commit_query(v % 2 == 0 ? make_query(2'd3, 1, 0, 0) : random_query());
+      note($sformatf("read-back variant %0d: %0d rows, fill %0d, pauses up to %0d, fabric %0d to %0d cycles, ready %0d%%",
+                     v, rows, fill, gap_high, latency_low, latency_high, u_fabric.ready_percent));
+      writes_before = u_fabric.write_bursts;
+      reads_before = u_fabric.read_bursts;
+      make_group(rows, $urandom_range(1) * 30);
+      pack_paced(fill, 1, gap_high, 0);
+      for (int g = 0; g < 14; g++)
+        make_group($urandom_range(40, 1), 30);
+      make_group($urandom_range(1400, 1025), 30);
+      pack_paced(0, 0, 3, 1);
+      wait_results(80000);
+      expect_spill(writes_before, reads_before, $sformatf("read-back variant %0d", v));
+    end
+    fabric_defaults();
+    wait_idle();
+    check_counters();
+  endtask
+
   // watchdog
   longint watchdog_cycles;
   initial begin
@@ -1653,6 +1734,7 @@ module wru_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    long_run = $test$plusargs("long");
     next_id = $urandom;
     power_up();
     note($sformatf("test %s seed %0d", test_name, seed));
@@ -1669,6 +1751,7 @@ module wru_tb;
       "backpressure": test_backpressure();
       "overflow": test_overflow();
       "registers": test_registers();
+      "readback": test_readback();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
