@@ -91,7 +91,8 @@
    "+test=backpressure",
    "+test=overflow",
    "+test=registers",
-   "+test=readback"
+   "+test=readback",
+   "+test=release"
   ],
   "timescale": "1ns/1ps"
  },

@@ -69,7 +69,8 @@
    "+test=backpressure",
    "+test=overflow",
    "+test=registers",
-   "+test=readback"
+   "+test=readback",
+   "+test=release"
   ],
   "instance": "dut.u_tile_n0",
   "timescale": "1ns/1ps"

@@ -466,6 +466,27 @@ module wru_tb;
     return $urandom_range(high, low);
   endfunction
 
+  // one group whose peer groups have the given lengths
+  function automatic void make_runs(int unsigned lengths[$]);
+    logic [63:0] key;
+    row_t row;
+    bit first = 1;
+    key = {1'b0, 31'($urandom), 32'($urandom)} >> 2;
+    foreach (lengths[r]) begin
+      if (r > 0)
+        key = key + 64'($urandom_range(1 << 20, 1));
+      for (int unsigned p = 0; p < lengths[r]; p++) begin
+        row.id = next_id;
+        row.key = key;
+        row.payload = {32'($urandom), 32'($urandom)};
+        row.start = first;
+        first = 0;
+        row_pool.push_back(row);
+        next_id++;
+      end
+    end
+  endfunction
+
   // everything in the pool, each beat after a pause of gap_low to gap_high cycles
   function automatic void pack_paced(int unsigned fill, int unsigned gap_low, int unsigned gap_high, bit last);
     bit first = 1;
@@ -1716,6 +1737,84 @@ module wru_tb;
     check_counters();
   endtask
 
+  // peer runs of a spilled group: distinct keys, one run of run_rows, then short runs
+  function automatic void make_changing_runs(int unsigned rows, int unsigned distinct_rows, int unsigned run_rows);
+    int unsigned lengths[$];
+    int unsigned placed = 0;
+    while (placed < rows && placed < distinct_rows) begin
+      lengths.push_back(1);
+      placed++;
+    end
+    if (placed < rows) begin
+      lengths.push_back(placed + run_rows <= rows ? run_rows : rows - placed);
+      placed += lengths[lengths.size()-1];
+    end
+    while (placed < rows) begin
+      automatic int unsigned run = $urandom_range(6, 1);
+      if (placed + run > rows)
+        run = rows - placed;
+      lengths.push_back(run);
+      placed += run;
+    end
+    make_runs(lengths);
+  endfunction
+
+  // A peer group that closes after its rows left for the spill port must not
+  // move the ring's release back, so every spill record holds its own row.
+  task automatic test_release();
+    int unsigned variants;
+    int unsigned records_before;
+    int unsigned writes_before;
+    int unsigned reads_before;
+    int unsigned lengths[$];
+
+    // one row, then 1 + 1,025 + 500 single rows, a full beat every cycle
+    commit_query(make_query(FUNCTION_CUME_DIST, 1, 3, 2));
+    fabric_latency(1, 4);
+    records_before = u_score.spill_records;
+    writes_before = u_fabric.write_bursts;
+    reads_before = u_fabric.read_bursts;
+    make_group(1, 0);
+    lengths.push_back(1);
+    lengths.push_back(1025);
+    for (int r = 0; r < 500; r++)
+      lengths.push_back(1);
+    make_runs(lengths);
+    pack_all(4, 1);
+    wait_results();
+    expect_spill(writes_before, reads_before, "a peer group of 1,025 rows");
+    if (u_score.spill_records == records_before)
+      fail("no spill record checked for a group of 1,526 rows");
+
+    // sorted groups of 1,025 to 2,600 rows whose peer runs change along the group
+    if (!$value$plusargs("variants=%d", variants))
+      variants = long_run ? 60 : 4;
+    for (int v = 0; v < int'(variants); v++) begin
+      automatic int unsigned rows = $urandom_range(2600, 1025);
+      automatic int unsigned distinct_rows = $urandom_range(700);
+      automatic int unsigned run_rows = $urandom_range(1200, 100);
+      automatic int unsigned latency_high = $urandom_range(12, 1);
+      fabric_latency(1, latency_high);
+      commit_query(v % 2 == 0 ? make_query(FUNCTION_CUME_DIST, 1, 3, 2) : random_query());
+      note($sformatf("release variant %0d: %0d rows, %0d distinct, a run of %0d, fabric 1 to %0d cycles",
+                     v, rows, distinct_rows, run_rows, latency_high));
+      records_before = u_score.spill_records;
+      writes_before = u_fabric.write_bursts;
+      reads_before = u_fabric.read_bursts;
+      make_group($urandom_range(3), 0);
+      make_changing_runs(rows, distinct_rows, run_rows);
+      make_group($urandom_range(30, 1), 30);
+      pack_all(4, 1);
+      wait_results(60000);
+      expect_spill(writes_before, reads_before, $sformatf("release variant %0d", v));
+      if (u_score.spill_records == records_before)
+        fail($sformatf("release variant %0d: no spill record checked", v));
+    end
+    fabric_defaults();
+    wait_idle();
+    check_counters();
+  endtask
+
   // watchdog
   longint watchdog_cycles;
   initial begin
@@ -1752,6 +1851,7 @@ module wru_tb;
       "overflow": test_overflow();
       "registers": test_registers();
       "readback": test_readback();
+      "release": test_release();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
