@@ -92,7 +92,8 @@
    "+test=overflow",
    "+test=registers",
    "+test=readback",
-   "+test=release"
+   "+test=release",
+   "+test=bist_race"
   ],
   "timescale": "1ns/1ps"
  },

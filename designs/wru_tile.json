@@ -70,7 +70,8 @@
    "+test=overflow",
    "+test=registers",
    "+test=readback",
-   "+test=release"
+   "+test=release",
+   "+test=bist_race"
   ],
   "instance": "dut.u_tile_n0",
   "timescale": "1ns/1ps"

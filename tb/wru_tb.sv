@@ -1815,6 +1815,111 @@ module wru_tb;
     check_counters();
   endtask
 
+  // edges of the BIST_CTRL write data and of the first row beat offered
+  bit     race_watch = 0;
+  longint race_write_edge;
+  longint race_beat_edge;
+  always @(posedge reg_clk)
+    if (race_watch && csr_wvalid && csr_wready && race_write_edge < 0)
+      race_write_edge = cycle;
+  always @(posedge clk)
+    if (race_watch && row_valid && race_beat_edge < 0)
+      race_beat_edge = cycle;
+
+  int unsigned race_refused;
+  int unsigned race_accepted;
+
+  // The write data is taken at the eighth edge after a reg_clk edge, and the
+  // first beat of a ten-row group is offered 2 + offset edges after it.
+  task automatic bist_race_trial(int offset, bit mode);
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    longint start;
+    int beat_offset;
+    string outcome;
+
+    // earlier groups finished, the unit idle
+    make_group($urandom_range(12, 2), 30);
+    pack_all(4, 1);
+    wait_idle();
+
+    race_write_edge = -1;
+    race_beat_edge = -1;
+    @(posedge reg_clk);
+    race_watch = 1;
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        u_csr.write(REG_BIST_CTRL, {30'd0, mode, 1'b1}, 4'hF, response, completed);
+        if (!completed || response != OKAY)
+          fail($sformatf("BIST_CTRL write at offset %0d: completed %0d response %0d", offset, completed, response));
+      end
+      begin
+        repeat (8 + offset) @(posedge clk);
+        #(SKEW);
+        make_group(10, 30);
+        pack_all(4, 0);
+        push_end(0);
+      end
+    join
+
+    // the test, if accepted, runs to its end
+    start = cycle;
+    forever begin
+      csr_read(REG_BIST_STATUS, status);
+      if (!status[0])
+        break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("memory test started at offset %0d not done, BIST_STATUS %h", offset, status));
+        finish_bench();
+      end
+      repeat (64) @(posedge clk);
+    end
+    race_watch = 0;
+
+    beat_offset = int'(race_beat_edge - race_write_edge);
+    if (race_write_edge < 0 || race_beat_edge < 0 || beat_offset != 2 + offset)
+      fail($sformatf("offset %0d: write data at edge %0d, first beat offered at edge %0d, alignment missed", offset,
+                     race_write_edge, race_beat_edge));
+    if (status[3]) begin
+      race_refused++;
+      if (status[2:1] != 2'b00)
+        fail($sformatf("offset %0d: BIST_STATUS %h after a refused start", offset, status));
+    end else begin
+      race_accepted++;
+      if (status[2:1] != 2'b11)
+        fail($sformatf("offset %0d: BIST_STATUS %h after an accepted start, expected done and pass", offset, status));
+      check_bist_tiles(-1, 0, 0);
+      if (beat_offset <= 0)
+        fail($sformatf("memory test start accepted with a group open, its first beat %0d cycles before the write data",
+                       -beat_offset));
+    end
+    outcome = status[3] ? "refused" : "accepted";
+    note($sformatf("first beat %0d cycles after the BIST_CTRL write data: start %s", beat_offset, outcome));
+    wait_results(10000);
+  endtask
+
+  // A start written as rows begin to arrive is either refused, leaving the
+  // rows untouched, or accepted with no row in the banks it overwrites.
+  task automatic test_bist_race();
+    int unsigned rounds = long_run ? 8 : 1;
+    race_refused = 0;
+    race_accepted = 0;
+    commit_query(make_query(FUNCTION_CUME_DIST, 1, 1, 2));
+    add_traffic(12, 1, 60, 4, 1);
+    wait_idle();
+    for (int round = 0; round < int'(rounds); round++)
+      for (int offset = -6; offset <= 6; offset++)
+        bist_race_trial(offset, round == 0 ? 1'b0 : 1'($urandom_range(1)));
+    note($sformatf("%0d starts refused, %0d accepted", race_refused, race_accepted));
+    if (race_refused == 0 || race_accepted == 0)
+      fail($sformatf("the sweep gave %0d refused and %0d accepted starts, both expected", race_refused,
+                     race_accepted));
+    wait_idle();
+    check_counters();
+  endtask
+
   // watchdog
   longint watchdog_cycles;
   initial begin
@@ -1852,6 +1957,7 @@ module wru_tb;
       "registers": test_registers();
       "readback": test_readback();
       "release": test_release();
+      "bist_race": test_bist_race();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
