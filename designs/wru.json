@@ -93,7 +93,8 @@
    "+test=registers",
    "+test=readback",
    "+test=release",
-   "+test=bist_race"
+   "+test=bist_race",
+   "+test=sustained"
   ],
   "timescale": "1ns/1ps"
  },

@@ -71,7 +71,8 @@
    "+test=registers",
    "+test=readback",
    "+test=release",
-   "+test=bist_race"
+   "+test=bist_race",
+   "+test=sustained"
   ],
   "instance": "dut.u_tile_n0",
   "timescale": "1ns/1ps"

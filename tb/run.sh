@@ -9,7 +9,7 @@ period=0.7407
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload mbist spill short lanes reset_core reset_reg commit bist_traffic backpressure overflow registers
-         readback release bist_race)
+         readback release bist_race sustained)
 fi
 
 mkdir -p "$build"

@@ -1920,6 +1920,65 @@ module wru_tb;
     check_counters();
   endtask
 
+  // Groups of distinct keys offered four rows every cycle: long_rows and eleven
+  // one-row groups repeated, or sizes drawn from 1 to 1,024 when long_rows is 0.
+  task automatic sustained_pattern(string name, int unsigned long_rows, int unsigned warmup, int unsigned window);
+    int unsigned rows_start;
+    int unsigned idle_start;
+    int unsigned stall_start;
+    longint window_start;
+    longint rate;
+    bit feeding = 1;
+    fork
+      while (feeding) begin
+        if (beat_queue.size() < 64) begin
+          if (long_rows == 0) begin
+            make_group(draw_size(1, 1024), 0);
+          end else begin
+            make_group(long_rows, 0);
+            repeat (11)
+              make_group(1, 0);
+          end
+          pack_full();
+        end else begin
+          @(posedge clk);
+        end
+      end
+      begin
+        repeat (warmup) @(posedge clk);
+        window_start = cycle;
+        rows_start = u_score.rows_accepted;
+        idle_start = idle_cycles;
+        stall_start = stall_cycles;
+        repeat (window) @(posedge clk);
+        rate = 1000 * longint'(u_score.rows_accepted - rows_start) / (cycle - window_start);
+        note($sformatf("%s: window of %0d cycles, %0d without a beat offered, %0d with row_ready low", name,
+                       cycle - window_start, idle_cycles - idle_start, stall_cycles - stall_start));
+        feeding = 0;
+      end
+    join
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rate);
+    if (rate < 4000)
+      fail($sformatf("%s: %0d rows per 1,000 cycles, below 4,000", name, rate));
+  endtask
+
+  task automatic test_sustained();
+    int unsigned warmup;
+    int unsigned window;
+    if (!$value$plusargs("warmup=%d", warmup))
+      warmup = 3000;
+    if (!$value$plusargs("window=%d", window))
+      window = 9000;
+    commit_query(make_query(2'd3, 1, 0, 0));
+    res_ready_percent = 100;
+    sustained_pattern("sustained_1024", 1024, warmup, window);
+    sustained_pattern("sustained_512", 512, warmup, window);
+    sustained_pattern("sustained_uniform", 0, warmup, window);
+    end_stream();
+    wait_idle();
+    check_counters();
+  endtask
+
   // watchdog
   longint watchdog_cycles;
   initial begin
@@ -1958,6 +2017,7 @@ module wru_tb;
       "readback": test_readback();
       "release": test_release();
       "bist_race": test_bist_race();
+      "sustained": test_sustained();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
