@@ -90,7 +90,11 @@
    "+test=bist_traffic",
    "+test=backpressure",
    "+test=overflow",
-   "+test=registers"
+   "+test=registers",
+   "+test=readback",
+   "+test=release",
+   "+test=bist_race",
+   "+test=sustained"
   ],
   "timescale": "1ns/1ps"
  },

@@ -68,7 +68,11 @@
    "+test=bist_traffic",
    "+test=backpressure",
    "+test=overflow",
-   "+test=registers"
+   "+test=registers",
+   "+test=readback",
+   "+test=release",
+   "+test=bist_race",
+   "+test=sustained"
   ],
   "instance": "dut.u_tile_n0",
   "timescale": "1ns/1ps"

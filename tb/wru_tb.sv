@@ -466,6 +466,37 @@ module wru_tb;
     return $urandom_range(high, low);
   endfunction
 
+  // one group whose peer groups have the given lengths
+  function automatic void make_runs(int unsigned lengths[$]);
+    logic [63:0] key;
+    row_t row;
+    bit first = 1;
+    key = {1'b0, 31'($urandom), 32'($urandom)} >> 2;
+    foreach (lengths[r]) begin
+      if (r > 0)
+        key = key + 64'($urandom_range(1 << 20, 1));
+      for (int unsigned p = 0; p < lengths[r]; p++) begin
+        row.id = next_id;
+        row.key = key;
+        row.payload = {32'($urandom), 32'($urandom)};
+        row.start = first;
+        first = 0;
+        row_pool.push_back(row);
+        next_id++;
+      end
+    end
+  endfunction
+
+  // everything in the pool, each beat after a pause of gap_low to gap_high cycles
+  function automatic void pack_paced(int unsigned fill, int unsigned gap_low, int unsigned gap_high, bit last);
+    bit first = 1;
+    while (row_pool.size() > 0) begin
+      automatic int unsigned rows = (fill == 0) ? $urandom_range(4, 1) : fill;
+      push_beat(rows, last && row_pool.size() <= rows, first ? 0 : int'($urandom_range(gap_high, gap_low)));
+      first = 0;
+    end
+  endfunction
+
   // fill 4 gives full beats, 0 draws 1 to 4 rows a beat
   function automatic void add_traffic(int unsigned groups, int unsigned low, int unsigned high, int unsigned fill,
                                       bit last);
@@ -1635,6 +1666,319 @@ module wru_tb;
     check_counters();
   endtask
 
+  bit long_run;
+
+  function automatic void fabric_defaults();
+    u_fabric.write_latency_min = 2;
+    u_fabric.write_latency_max = 12;
+    u_fabric.read_latency_min = 2;
+    u_fabric.read_latency_max = 12;
+    u_fabric.ready_percent = 100;
+  endfunction
+
+  function automatic void fabric_latency(int unsigned low, int unsigned high);
+    u_fabric.write_latency_min = low;
+    u_fabric.write_latency_max = high;
+    u_fabric.read_latency_min = low;
+    u_fabric.read_latency_max = high;
+  endfunction
+
+  task automatic expect_spill(int unsigned writes_before, int unsigned reads_before, string name);
+    if (u_fabric.write_bursts == writes_before || u_fabric.read_bursts == reads_before)
+      fail($sformatf("%s: %0d spill writes and %0d reads, the group was not spilled and read back", name,
+                     u_fabric.write_bursts - writes_before, u_fabric.read_bursts - reads_before));
+  endtask
+
+  // A spilled group delivered slowly leaves time for the own-record reader to
+  // run ahead while the group is open, so its read-back must still take every
+  // row from the spill port.
+  task automatic test_readback();
+    int unsigned variants;
+    int unsigned writes_before;
+    int unsigned reads_before;
+
+    // 1,047 rows, a full beat every eighth cycle, fabric answering in two
+    commit_query(make_query(2'd3, 1, 0, 0));
+    fabric_latency(2, 2);
+    writes_before = u_fabric.write_bursts;
+    reads_before = u_fabric.read_bursts;
+    make_group(1047, 0);
+    pack_paced(4, 7, 7, 1);
+    wait_results();
+    expect_spill(writes_before, reads_before, "1,047 rows a beat every eighth cycle");
+
+    // slow delivery, slow fabric, later groups on the same engines
+    if (!$value$plusargs("variants=%d", variants))
+      variants = long_run ? 60 : 3;
+    for (int v = 0; v < int'(variants); v++) begin
+      automatic int unsigned rows = $urandom_range(2600, 1025);
+      automatic int unsigned fill = $urandom_range(1) * 4;
+      automatic int unsigned gap_high = $urandom_range(16, 2);
+      automatic int unsigned latency_low = $urandom_range(20, 1);
+      automatic int unsigned latency_high = latency_low + $urandom_range(80);
+      fabric_latency(latency_low, latency_high);
+      u_fabric.ready_percent = $urandom_range(100, 30);
+      commit_query(v % 2 == 0 ? make_query(2'd3, 1, 0, 0) : random_query());
+      note($sformatf("read-back variant %0d: %0d rows, fill %0d, pauses up to %0d, fabric %0d to %0d cycles, ready %0d%%",
+                     v, rows, fill, gap_high, latency_low, latency_high, u_fabric.ready_percent));
+      writes_before = u_fabric.write_bursts;
+      reads_before = u_fabric.read_bursts;
+      make_group(rows, $urandom_range(1) * 30);
+      pack_paced(fill, 1, gap_high, 0);
+      for (int g = 0; g < 14; g++)
+        make_group($urandom_range(40, 1), 30);
+      make_group($urandom_range(1400, 1025), 30);
+      pack_paced(0, 0, 3, 1);
+      wait_results(80000);
+      expect_spill(writes_before, reads_before, $sformatf("read-back variant %0d", v));
+    end
+    fabric_defaults();
+    wait_idle();
+    check_counters();
+  endtask
+
+  // peer runs of a spilled group: distinct keys, one run of run_rows, then short runs
+  function automatic void make_changing_runs(int unsigned rows, int unsigned distinct_rows, int unsigned run_rows);
+    int unsigned lengths[$];
+    int unsigned placed = 0;
+    while (placed < rows && placed < distinct_rows) begin
+      lengths.push_back(1);
+      placed++;
+    end
+    if (placed < rows) begin
+      lengths.push_back(placed + run_rows <= rows ? run_rows : rows - placed);
+      placed += lengths[lengths.size()-1];
+    end
+    while (placed < rows) begin
+      automatic int unsigned run = $urandom_range(6, 1);
+      if (placed + run > rows)
+        run = rows - placed;
+      lengths.push_back(run);
+      placed += run;
+    end
+    make_runs(lengths);
+  endfunction
+
+  // A peer group that closes after its rows left for the spill port must not
+  // move the ring's release back, so every spill record holds its own row.
+  task automatic test_release();
+    int unsigned variants;
+    int unsigned records_before;
+    int unsigned writes_before;
+    int unsigned reads_before;
+    int unsigned lengths[$];
+
+    // one row, then 1 + 1,025 + 500 single rows, a full beat every cycle
+    commit_query(make_query(FUNCTION_CUME_DIST, 1, 3, 2));
+    fabric_latency(1, 4);
+    records_before = u_score.spill_records;
+    writes_before = u_fabric.write_bursts;
+    reads_before = u_fabric.read_bursts;
+    make_group(1, 0);
+    lengths.push_back(1);
+    lengths.push_back(1025);
+    for (int r = 0; r < 500; r++)
+      lengths.push_back(1);
+    make_runs(lengths);
+    pack_all(4, 1);
+    wait_results();
+    expect_spill(writes_before, reads_before, "a peer group of 1,025 rows");
+    if (u_score.spill_records == records_before)
+      fail("no spill record checked for a group of 1,526 rows");
+
+    // sorted groups of 1,025 to 2,600 rows whose peer runs change along the group
+    if (!$value$plusargs("variants=%d", variants))
+      variants = long_run ? 60 : 4;
+    for (int v = 0; v < int'(variants); v++) begin
+      automatic int unsigned rows = $urandom_range(2600, 1025);
+      automatic int unsigned distinct_rows = $urandom_range(700);
+      automatic int unsigned run_rows = $urandom_range(1200, 100);
+      automatic int unsigned latency_high = $urandom_range(12, 1);
+      fabric_latency(1, latency_high);
+      commit_query(v % 2 == 0 ? make_query(FUNCTION_CUME_DIST, 1, 3, 2) : random_query());
+      note($sformatf("release variant %0d: %0d rows, %0d distinct, a run of %0d, fabric 1 to %0d cycles",
+                     v, rows, distinct_rows, run_rows, latency_high));
+      records_before = u_score.spill_records;
+      writes_before = u_fabric.write_bursts;
+      reads_before = u_fabric.read_bursts;
+      make_group($urandom_range(3), 0);
+      make_changing_runs(rows, distinct_rows, run_rows);
+      make_group($urandom_range(30, 1), 30);
+      pack_all(4, 1);
+      wait_results(60000);
+      expect_spill(writes_before, reads_before, $sformatf("release variant %0d", v));
+      if (u_score.spill_records == records_before)
+        fail($sformatf("release variant %0d: no spill record checked", v));
+    end
+    fabric_defaults();
+    wait_idle();
+    check_counters();
+  endtask
+
+  // edges of the BIST_CTRL write data and of the first row beat offered
+  bit     race_watch = 0;
+  longint race_write_edge;
+  longint race_beat_edge;
+  always @(posedge reg_clk)
+    if (race_watch && csr_wvalid && csr_wready && race_write_edge < 0)
+      race_write_edge = cycle;
+  always @(posedge clk)
+    if (race_watch && row_valid && race_beat_edge < 0)
+      race_beat_edge = cycle;
+
+  int unsigned race_refused;
+  int unsigned race_accepted;
+
+  // The write data is taken at the eighth edge after a reg_clk edge, and the
+  // first beat of a ten-row group is offered 2 + offset edges after it.
+  task automatic bist_race_trial(int offset, bit mode);
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    longint start;
+    int beat_offset;
+    string outcome;
+
+    // earlier groups finished, the unit idle
+    make_group($urandom_range(12, 2), 30);
+    pack_all(4, 1);
+    wait_idle();
+
+    race_write_edge = -1;
+    race_beat_edge = -1;
+    @(posedge reg_clk);
+    race_watch = 1;
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        u_csr.write(REG_BIST_CTRL, {30'd0, mode, 1'b1}, 4'hF, response, completed);
+        if (!completed || response != OKAY)
+          fail($sformatf("BIST_CTRL write at offset %0d: completed %0d response %0d", offset, completed, response));
+      end
+      begin
+        repeat (8 + offset) @(posedge clk);
+        #(SKEW);
+        make_group(10, 30);
+        pack_all(4, 0);
+        push_end(0);
+      end
+    join
+
+    // the test, if accepted, runs to its end
+    start = cycle;
+    forever begin
+      csr_read(REG_BIST_STATUS, status);
+      if (!status[0])
+        break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("memory test started at offset %0d not done, BIST_STATUS %h", offset, status));
+        finish_bench();
+      end
+      repeat (64) @(posedge clk);
+    end
+    race_watch = 0;
+
+    beat_offset = int'(race_beat_edge - race_write_edge);
+    if (race_write_edge < 0 || race_beat_edge < 0 || beat_offset != 2 + offset)
+      fail($sformatf("offset %0d: write data at edge %0d, first beat offered at edge %0d, alignment missed", offset,
+                     race_write_edge, race_beat_edge));
+    if (status[3]) begin
+      race_refused++;
+      if (status[2:1] != 2'b00)
+        fail($sformatf("offset %0d: BIST_STATUS %h after a refused start", offset, status));
+    end else begin
+      race_accepted++;
+      if (status[2:1] != 2'b11)
+        fail($sformatf("offset %0d: BIST_STATUS %h after an accepted start, expected done and pass", offset, status));
+      check_bist_tiles(-1, 0, 0);
+      if (beat_offset <= 0)
+        fail($sformatf("memory test start accepted with a group open, its first beat %0d cycles before the write data",
+                       -beat_offset));
+    end
+    outcome = status[3] ? "refused" : "accepted";
+    note($sformatf("first beat %0d cycles after the BIST_CTRL write data: start %s", beat_offset, outcome));
+    wait_results(10000);
+  endtask
+
+  // A start written as rows begin to arrive is either refused, leaving the
+  // rows untouched, or accepted with no row in the banks it overwrites.
+  task automatic test_bist_race();
+    int unsigned rounds = long_run ? 8 : 1;
+    race_refused = 0;
+    race_accepted = 0;
+    commit_query(make_query(FUNCTION_CUME_DIST, 1, 1, 2));
+    add_traffic(12, 1, 60, 4, 1);
+    wait_idle();
+    for (int round = 0; round < int'(rounds); round++)
+      for (int offset = -6; offset <= 6; offset++)
+        bist_race_trial(offset, round == 0 ? 1'b0 : 1'($urandom_range(1)));
+    note($sformatf("%0d starts refused, %0d accepted", race_refused, race_accepted));
+    if (race_refused == 0 || race_accepted == 0)
+      fail($sformatf("the sweep gave %0d refused and %0d accepted starts, both expected", race_refused,
+                     race_accepted));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Groups of distinct keys offered four rows every cycle: long_rows and eleven
+  // one-row groups repeated, or sizes drawn from 1 to 1,024 when long_rows is 0.
+  task automatic sustained_pattern(string name, int unsigned long_rows, int unsigned warmup, int unsigned window);
+    int unsigned rows_start;
+    int unsigned idle_start;
+    int unsigned stall_start;
+    longint window_start;
+    longint rate;
+    bit feeding = 1;
+    fork
+      while (feeding) begin
+        if (beat_queue.size() < 64) begin
+          if (long_rows == 0) begin
+            make_group(draw_size(1, 1024), 0);
+          end else begin
+            make_group(long_rows, 0);
+            repeat (11)
+              make_group(1, 0);
+          end
+          pack_full();
+        end else begin
+          @(posedge clk);
+        end
+      end
+      begin
+        repeat (warmup) @(posedge clk);
+        window_start = cycle;
+        rows_start = u_score.rows_accepted;
+        idle_start = idle_cycles;
+        stall_start = stall_cycles;
+        repeat (window) @(posedge clk);
+        rate = 1000 * longint'(u_score.rows_accepted - rows_start) / (cycle - window_start);
+        note($sformatf("%s: window of %0d cycles, %0d without a beat offered, %0d with row_ready low", name,
+                       cycle - window_start, idle_cycles - idle_start, stall_cycles - stall_start));
+        feeding = 0;
+      end
+    join
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rate);
+    if (rate < 4000)
+      fail($sformatf("%s: %0d rows per 1,000 cycles, below 4,000", name, rate));
+  endtask
+
+  task automatic test_sustained();
+    int unsigned warmup;
+    int unsigned window;
+    if (!$value$plusargs("warmup=%d", warmup))
+      warmup = 3000;
+    if (!$value$plusargs("window=%d", window))
+      window = 9000;
+    commit_query(make_query(2'd3, 1, 0, 0));
+    res_ready_percent = 100;
+    sustained_pattern("sustained_1024", 1024, warmup, window);
+    sustained_pattern("sustained_512", 512, warmup, window);
+    sustained_pattern("sustained_uniform", 0, warmup, window);
+    end_stream();
+    wait_idle();
+    check_counters();
+  endtask
+
   // watchdog
   longint watchdog_cycles;
   initial begin
@@ -1653,6 +1997,7 @@ module wru_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    long_run = $test$plusargs("long");
     next_id = $urandom;
     power_up();
     note($sformatf("test %s seed %0d", test_name, seed));
@@ -1669,6 +2014,10 @@ module wru_tb;
       "backpressure": test_backpressure();
       "overflow": test_overflow();
       "registers": test_registers();
+      "readback": test_readback();
+      "release": test_release();
+      "bist_race": test_bist_race();
+      "sustained": test_sustained();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
