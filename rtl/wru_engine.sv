@@ -365,6 +365,13 @@ module wru_engine
 
   assign own_limit = head_spilled ? spill_slot + 11'(refill_rows)
                    : spill_holding ? spill_slot : ring_head;
+
+  // The reader may hold rows of a group fetched before it spilled. It restarts
+  // at the group's base while emission waits on the group in the drain and
+  // the hold, so that the group leaves from its read-back.
+  logic spill_restart;
+
+  assign spill_restart = spill_holding & ~spill_dropped & (emit_pointer[2:0] == spill_index);
   assign free_limit = (spill_active & (emit_pointer != tail) & desc_spilled[emit_pointer[2:0]])
                     ? spill_free_slot : emit_free_limit;
 
@@ -382,8 +389,8 @@ module wru_engine
     .read_return_tag  (ring_return_tag),
     .read_bank_data   (ring_bank_data),
     .own_consume      (own_consume),
-    .own_jump         (own_jump),
-    .own_jump_slot    (own_jump_slot),
+    .own_jump         (own_jump | spill_restart),
+    .own_jump_slot    (spill_restart ? spill_slot : own_jump_slot),
     .own_valid        (own_valid),
     .own_record       (own_record),
     .free_limit       (free_limit),
