@@ -94,9 +94,9 @@ arrives. A group whose end is never signalled is never output. A stream may
 pause at any point (``row_valid`` low) without harm.
 
 ``row_ready`` is low while the core domain is in reset or a memory test runs,
-while the engine that owns the next row has no free ring slot, and while a
-spill configuration change waits for spilled groups to finish (see Spill
-configuration).
+for two cycles while a memory test start is decided, while the engine that
+owns the next row has no free ring slot, and while a spill configuration change
+waits for spilled groups to finish (see Spill configuration).
 
 Result output
 -------------
@@ -443,12 +443,14 @@ Writing ``BIST_CTRL`` with bit 0 set starts the March C- test on every macro
 of every tile, in the session mode of bit 1 of the same write. The start is
 accepted only when the unit is idle (``STATUS[0]``): no row between the row
 input and the banks, no group held by any engine, no result waiting in the
-merger, and no spill transaction open. Otherwise it is refused:
-``BIST_STATUS[3]`` is set, nothing else changes, and the stream goes on
-untouched. An accepted start clears ``BIST_STATUS[3:1]`` and the tile status
-registers, sets ``BIST_STATUS[0]``, and holds ``row_ready`` low until every
-tile is done. The test overwrites the banks, whose contents are not used after
-it.
+merger, and no spill transaction open. It is decided two core cycles after the
+core domain sees the write, with ``row_ready`` low from that cycle on, so every
+beat taken before the decision counts against the idle condition. A refused
+start sets ``BIST_STATUS[3]`` and changes nothing else; ``row_ready`` is low
+for two cycles and the stream then goes on untouched. An accepted start clears
+``BIST_STATUS[3:1]`` and the tile status registers, sets ``BIST_STATUS[0]``,
+and holds ``row_ready`` low until every tile is done. The test overwrites the
+banks, whose contents are not used after it.
 
 March C- is ``w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0``,
 one operation a cycle over 256 words, with all-zero and all-one words. The

@@ -377,15 +377,17 @@ module wru
   assign spill_arburst = 2'b01;
 
   // unit idle: nothing between the row input and the banks, the merger or the spill port
-  // The per-tile and per-unit terms are registered before they are combined.
-  // The distributor counts a beat as it is taken, so the flag still falls
-  // within three cycles of a row's acceptance. Credits are seen in the spine
-  // registers, not as the units raise them.
+  // The per-tile and per-unit terms are registered before they are combined,
+  // so the combined term lags a taken beat by three cycles. The distributor's
+  // flag and the unit term are ANDed in again after that register, so the
+  // result covers every beat taken up to the cycle before. Credits are seen in
+  // the spine registers, not as the units raise them.
   logic             column_busy;
   logic [TILES-1:0] tile_busy;
   logic [TILES-1:0] tile_end_busy;
   logic             spine_busy;
   logic             units_idle;
+  logic             parts_idle;
   logic             unit_idle;
 
   always_comb begin
@@ -413,11 +415,13 @@ module wru
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      unit_idle <= 1'b1;
+      parts_idle <= 1'b1;
     end else begin
-      unit_idle <= units_idle & ~spine_busy & ~(|tile_busy) & ~(|tile_end_busy);
+      parts_idle <= units_idle & ~spine_busy & ~(|tile_busy) & ~(|tile_end_busy);
     end
   end
+
+  assign unit_idle = parts_idle & units_idle & distributor_idle;
 
   // registers
   logic [TILES-1:0]               bist_done;

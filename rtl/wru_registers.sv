@@ -144,6 +144,7 @@ module wru_registers
   logic [31:0]              dropped_rows;
   logic [31:0]              rows_in;
   logic [31:0]              results_out;
+  logic                     test_running;
   logic                     bist_clearing;
   logic                     bist_done_flag;
   logic                     bist_pass_flag;
@@ -365,7 +366,7 @@ module wru_registers
     read_mapped = 1'b1;
     case (read_word)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = 32'({|error, spill_commit_pending, bist_running, unit_idle});
+      ADDR_STATUS: read_value = 32'({|error, spill_commit_pending, test_running, unit_idle});
       ADDR_Q_FUNCTION: read_value = 32'(stage_function);
       ADDR_Q_NTILE: read_value = 32'(stage_ntile);
       ADDR_Q_OFFSETS: read_value = 32'({stage_lag, stage_lead});
@@ -388,7 +389,7 @@ module wru_registers
       ADDR_ROWS_IN: read_value = rows_in;
       ADDR_RESULTS_OUT: read_value = results_out;
       ADDR_BIST_CTRL: read_value = 32'({stage_bist_mode, 1'b0});
-      ADDR_BIST_STATUS: read_value = 32'({bist_refused, bist_pass_flag, bist_done_flag, bist_running});
+      ADDR_BIST_STATUS: read_value = 32'({bist_refused, bist_pass_flag, bist_done_flag, test_running});
       default: begin
         read_mapped = 1'b0;
         for (int t = 0; t < TILES; t++) begin
@@ -547,14 +548,36 @@ module wru_registers
   end
 
   // memory test
-  logic bist_accept;
+  // A start is decided two cycles after it arrives. The row input is held
+  // from the cycle after its arrival, so the idle flag has seen every beat
+  // taken up to the decision, and a refused start costs two cycles of
+  // row_ready. The hold leaves as a flop because it gates the distributor's
+  // issue decision.
+  logic       bist_asked;
+  logic [1:0] bist_deciding;
+  logic       bist_accept;
+  logic       test_running_next;
+  logic       row_hold;
 
-  assign bist_accept = command_act & command.bist_start & unit_idle & ~bist_running;
+  assign bist_asked = command_act & command.bist_start;
+  assign bist_accept = bist_deciding[1] & unit_idle & ~test_running;
+  assign bist_running = row_hold;
+
+  always_comb begin
+    test_running_next = test_running;
+    if (bist_accept) begin
+      test_running_next = 1'b1;
+    end else if (test_running && !bist_deciding[1] && !bist_clearing && (&bist_done)) begin
+      test_running_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bist_deciding <= '0;
+      row_hold <= 1'b0;
       bist_start <= 1'b0;
-      bist_running <= 1'b0;
+      test_running <= 1'b0;
       bist_clearing <= 1'b0;
       bist_done_flag <= 1'b0;
       bist_pass_flag <= 1'b0;
@@ -563,9 +586,11 @@ module wru_registers
         bist_tile[t] <= '0;
       end
     end else begin
+      bist_deciding <= {bist_deciding[0], bist_asked};
+      row_hold <= bist_asked | bist_deciding[0] | test_running_next;
       bist_start <= bist_accept;
+      test_running <= test_running_next;
       if (bist_accept) begin
-        bist_running <= 1'b1;
         bist_clearing <= 1'b1;
         bist_done_flag <= 1'b0;
         bist_pass_flag <= 1'b0;
@@ -573,13 +598,12 @@ module wru_registers
         for (int t = 0; t < TILES; t++) begin
           bist_tile[t] <= '0;
         end
-      end else if (command_act && command.bist_start) begin
+      end else if (bist_deciding[1]) begin
         bist_refused <= 1'b1;
       end else if (bist_clearing) begin
         // the tiles hold done from the last test until the start reaches them
         bist_clearing <= |bist_done;
-      end else if (bist_running && (&bist_done)) begin
-        bist_running <= 1'b0;
+      end else if (test_running && (&bist_done)) begin
         bist_done_flag <= 1'b1;
         bist_pass_flag <= &bist_pass;
         for (int t = 0; t < TILES; t++) begin
