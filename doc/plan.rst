@@ -91,10 +91,15 @@ Data flow
 ---------
 
 A beat of up to four rows is registered at the west edge when it is accepted.
-The distributor gives every new group to the next engine in round-robin order
-that has a free descriptor, a ring credit, no spilled group and nothing else in
-the same beat. It tags each lane with its engine number and a last-row flag,
-and broadcasts the beat along the spine. When a group's end becomes known only
+The distributor gives every new group an engine that has a free descriptor, a
+ring credit, no spilled group and nothing else in the same beat. The group
+that a beat leaves open may run to a whole ring, and its engine writes every
+cycle and so cannot emit, so that group takes an engine with an empty ring,
+where one is free, preferably one whose tile neighbour has little left to emit.
+The groups that end within their beat take engines whose rings are in use, so
+that they leave the empty rings to the long groups. The distributor tags each
+lane with its engine number and a last-row flag, and broadcasts the beat along
+the spine. When a group's end becomes known only
 in a later beat (a start flag in lane 0, or a stream end without rows), the
 distributor sends the group's engine an end marker in a field of its own beside
 the four lanes, so a marker never takes a lane.

@@ -46,9 +46,16 @@ module wru_distributor
   localparam int CREDIT_COUNT_W = $clog2(RING_SLOTS + 1);
   localparam int DESCRIPTOR_COUNT_W = $clog2(DESCRIPTORS + 1);
   localparam int ORDER_W = 2 * ENGINES;
+  localparam int RANKS = 11;
+  localparam int SEARCH_START = 3;
+  localparam int LEVELS = 6;
+  localparam int ROOM_LEVEL [LEVELS] = '{RING_SLOTS, RING_SLOTS * 15 / 16, RING_SLOTS * 7 / 8, RING_SLOTS * 3 / 4,
+                                          RING_SLOTS / 2, RING_SLOTS / 4};
 
   typedef logic [ENGINE_W-1:0] engine_t;
   typedef logic [ENGINES-1:0] engine_set_t;
+  typedef logic [3:0] rank_t;
+  typedef engine_set_t [RANKS-1:0] ranks_t;
 
   // input buffer of two beats
   // A free slot loads the input in every cycle, so neither row_valid nor the
@@ -175,6 +182,12 @@ module wru_distributor
   engine_t                      candidate [LANES];
   engine_set_t                  candidate_onehot [LANES];
   logic [2:0]                   candidate_count;
+  engine_t                      last_candidate;
+  engine_set_t                  last_candidate_onehot;
+  logic                         last_candidate_valid;
+  engine_t                      reserve;
+  engine_set_t                  reserve_onehot;
+  logic                         reserve_valid;
   engine_t                      search_from;
 
   // lane decode
@@ -183,11 +196,13 @@ module wru_distributor
   logic [LANES-1:0] lane_start;
   logic [LANES-1:0] lane_open;
   logic [LANES-1:0] lane_last;
+  logic [LANES-1:0] lane_in_last;
   logic [LANES-1:0] later_live;
   logic [1:0]       lane_group [LANES];
   logic [2:0]       open_count;
   logic [2:0]       start_count;
   logic [2:0]       group_rows [LANES];
+  logic [2:0]       last_rows;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -217,8 +232,15 @@ module wru_distributor
     for (int i = 0; i < LANES - 1; i++) begin
       lane_last[i] = lane_last[i] | (lane_live[i] & lane_start[i+1]);
     end
+    for (int i = 0; i < LANES; i++) begin
+      lane_in_last[i] = 1'b1;
+      for (int j = i + 1; j < LANES; j++) begin
+        lane_in_last[i] = lane_in_last[i] & ~lane_start[j];
+      end
+    end
     open_count = 3'($countones(lane_open));
     start_count = 3'($countones(lane_start));
+    last_rows = 3'($countones(lane_live & ~lane_open & lane_in_last));
     for (int k = 0; k < LANES; k++) begin
       group_rows[k] = '0;
       for (int i = 0; i < LANES; i++) begin
@@ -269,9 +291,11 @@ module wru_distributor
   logic issue;
   logic spill_mark;
   logic [LANES-1:0] issue_lanes;
+  logic [2:0] room;
 
+  assign room = candidate_count + 3'(last_candidate_valid);
   assign can_go = main_valid & ~hold & ~spill_needed & open_credit_ok;
-  assign groups_ok = (start_count == 3'd0) | (~spill_commit_pending & (start_count <= candidate_count));
+  assign groups_ok = (start_count == 3'd0) | (~spill_commit_pending & (start_count <= room));
   assign issue_full = can_go & groups_ok;
   assign issue_partial = can_go & ~groups_ok & open_valid;
   assign issue = issue_full | issue_partial;
@@ -296,7 +320,13 @@ module wru_distributor
     for (int i = 0; i < LANES; i++) begin
       dist_start[i] <= lane_start[i] & issue_lanes[i];
       dist_last[i] <= lane_last[i] & issue_lanes[i];
-      dist_engine[ENGINE_W*i +: ENGINE_W] <= lane_open[i] ? open_engine : candidate[lane_group[i]];
+      if (lane_open[i]) begin
+        dist_engine[ENGINE_W*i +: ENGINE_W] <= open_engine;
+      end else if (last_candidate_valid && lane_in_last[i]) begin
+        dist_engine[ENGINE_W*i +: ENGINE_W] <= last_candidate;
+      end else begin
+        dist_engine[ENGINE_W*i +: ENGINE_W] <= candidate[lane_group[i]];
+      end
     end
     dist_id <= main_id;
     dist_key <= main_key;
@@ -307,16 +337,29 @@ module wru_distributor
   end
 
   // engines that take rows or a new group
-  engine_set_t assigned;
-  logic [2:0]  rows_sent [ENGINES];
+  engine_set_t      assigned;
+  logic [2:0]       rows_sent [ENGINES];
+  logic [LANES:0]   starts_past;
+  logic [LANES-1:0] listed_taken;
+  logic             take_last;
 
   always_comb begin
-    assigned = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      rows_sent[e] = (issue && open_onehot[e]) ? open_count : 3'd0;
+    for (int j = 0; j <= LANES; j++) begin
+      starts_past[j] = start_count > 3'(j);
     end
     for (int k = 0; k < LANES; k++) begin
-      if (issue_full && 3'(k) < start_count) begin
+      listed_taken[k] = issue_full & (last_candidate_valid ? starts_past[k+1] : starts_past[k]);
+    end
+    take_last = issue_full & last_candidate_valid & starts_past[0];
+    assigned = take_last ? last_candidate_onehot : '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      rows_sent[e] = (issue && open_onehot[e]) ? open_count : 3'd0;
+      if (take_last && last_candidate_onehot[e]) begin
+        rows_sent[e] = last_rows;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (listed_taken[k]) begin
         assigned = assigned | candidate_onehot[k];
         for (int e = 0; e < ENGINES; e++) begin
           if (candidate_onehot[k][e]) begin
@@ -365,9 +408,11 @@ module wru_distributor
   end
 
   // open group
-  engine_t last_engine;
+  engine_t     last_engine;
+  engine_set_t last_onehot;
 
-  assign last_engine = candidate[2'(start_count - 3'd1)];
+  assign last_engine = last_candidate_valid ? last_candidate : candidate[2'(start_count - 3'd1)];
+  assign last_onehot = last_candidate_valid ? last_candidate_onehot : candidate_onehot[2'(start_count - 3'd1)];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -394,8 +439,8 @@ module wru_distributor
       end else if (issue_full && start_count != 3'd0) begin
         open_valid <= 1'b1;
         open_engine <= last_engine;
-        open_onehot <= candidate_onehot[2'(start_count - 3'd1)];
-        open_rows <= CREDIT_COUNT_W'(group_rows[2'(start_count - 3'd1)]);
+        open_onehot <= last_onehot;
+        open_rows <= CREDIT_COUNT_W'(last_rows);
         open_spilled <= 1'b0;
       end else if (issue_full && !open_spilled) begin
         open_rows <= open_rows + CREDIT_COUNT_W'(open_count);
@@ -403,18 +448,22 @@ module wru_distributor
     end
   end
 
-  // Engines free to take a new group, in classes: an empty ring in a tile
-  // whose other engine is empty too, then an empty ring, then a quarter or
-  // less in use, then any. Within the best class that has a free engine the
-  // search runs round-robin from search_from. Two searches run each cycle:
-  // one past the listed candidates, which tops up the list after new groups
-  // took some, and one over every free engine, which renews the whole list in
-  // a cycle that takes none, so that a listed engine never ages. The list is
-  // renewed only where the renewal finds as many engines as it holds.
+  // Engines free to take a new group. The group that a beat leaves open may
+  // run to a whole ring, and the engine that takes it stops emitting while it
+  // writes, so it needs an empty ring to take the input rate. That group takes
+  // the last candidate, the best ranked free engine, which a proposal search
+  // keeps a cycle ahead together with a reserve for the beats that follow.
+  // The groups that end within their beat take the listed candidates from the
+  // lowest ranks that still hold a beat's worth of engines, so that short
+  // groups keep off the empty rings. The proposal is the last engine of its
+  // rank in search order and the list fills from the first, so the two seldom
+  // meet. Two searches fill the list: one past the listed candidates, which
+  // tops it up after new groups took some, and one over every free engine,
+  // which renews the whole list in a cycle that takes none from it, so that a
+  // listed engine never ages. The list is renewed only where the renewal finds
+  // as many engines as it holds or a beat's worth.
   engine_set_t     free_q;
-  engine_set_t     empty_q;
-  engine_set_t     roomy_q;
-  engine_set_t     alone_q;
+  engine_set_t     room_q [LEVELS];
   engine_set_t     class_q [2];
   engine_set_t     listed;
   engine_set_t     avail [2];
@@ -424,14 +473,52 @@ module wru_distributor
   engine_set_t     found_onehot [2][LANES];
   logic [2:0]      found_count [2];
   logic [4:0]      ahead [2][ORDER_W];
+  engine_set_t     room_next [LEVELS];
+  engine_set_t     below [RANKS-1];
+  ranks_t          rank_mask;
+  engine_set_t     assigned_q;
+  engine_set_t     proposal_avail;
+  engine_set_t     proposal_class [RANKS];
+  logic [ORDER_W-1:0] proposal_order [RANKS];
+  engine_set_t     proposal_pick [RANKS];
+  engine_set_t     proposal_onehot;
+  engine_t         proposal;
+  rank_t           proposal_rank;
+  engine_t         proposed;
+  engine_set_t     proposed_onehot;
+  logic            proposed_valid;
+  rank_t           proposed_rank;
+
+  // Ranks for a group that may fill the ring: an empty ring beside an empty
+  // one, then beside one with less left to emit, by quarters of the ring,
+  // then rings in use by their room. Two engines of a tile share its result
+  // lane, so a neighbour that is still emitting when this group starts to
+  // emit halves the rate of both.
+  function automatic ranks_t ranks(engine_set_t level [LEVELS]);
+    ranks_t mask;
+    for (int e = 0; e < ENGINES; e++) begin
+      mask[10][e] = level[0][e] & level[0][e ^ 1];
+      mask[9][e] = level[0][e] & ~level[0][e ^ 1] & level[3][e ^ 1];
+      mask[8][e] = level[0][e] & ~level[3][e ^ 1] & level[4][e ^ 1];
+      mask[7][e] = level[0][e] & ~level[4][e ^ 1] & level[5][e ^ 1];
+      mask[6][e] = level[0][e] & ~level[5][e ^ 1];
+      mask[5][e] = ~level[0][e] & level[1][e];
+      mask[4][e] = ~level[1][e] & level[2][e];
+      mask[3][e] = ~level[2][e] & level[3][e];
+      mask[2][e] = ~level[3][e] & level[4][e];
+      mask[1][e] = ~level[4][e] & level[5][e];
+      mask[0][e] = ~level[5][e];
+    end
+    return mask;
+  endfunction
 
   always_comb begin
-    listed = '0;
+    listed = last_candidate_onehot | reserve_onehot;
     for (int k = 0; k < LANES; k++) begin
       listed = listed | candidate_onehot[k];
     end
-    avail[0] = free_q & ~open_onehot & ~listed;
-    avail[1] = free_q & ~open_onehot;
+    avail[0] = free_q & ~open_onehot & ~listed & ~proposed_onehot;
+    avail[1] = free_q & ~open_onehot & ~last_candidate_onehot & ~reserve_onehot & ~proposed_onehot;
     for (int s = 0; s < 2; s++) begin
       eligible[s] = avail[s] & class_q[s];
       for (int e = 0; e < ENGINES; e++) begin
@@ -462,6 +549,49 @@ module wru_distributor
         found_count[s] = found_count[s] + 3'(|found_onehot[s][k]);
       end
     end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int l = 0; l < LEVELS; l++) begin
+        room_next[l][e] = credit_next[e] >= CREDIT_COUNT_W'(ROOM_LEVEL[l]);
+      end
+    end
+    rank_mask = ranks(room_q);
+    for (int c = 0; c < RANKS - 1; c++) begin
+      below[c] = '0;
+      for (int r = 0; r <= c; r++) begin
+        below[c] = below[c] | rank_mask[r];
+      end
+    end
+
+    // proposal: the last engine in search order of the best rank that has one
+    proposal_avail = free_q & ~open_onehot & ~listed & ~proposed_onehot & ~assigned_q;
+    for (int c = 0; c < RANKS; c++) begin
+      proposal_class[c] = proposal_avail & rank_mask[c];
+      for (int e = 0; e < ENGINES; e++) begin
+        proposal_order[c][e] = proposal_class[c][e] & (engine_t'(e) >= search_from);
+        proposal_order[c][e + ENGINES] = proposal_class[c][e] & (engine_t'(e) < search_from);
+      end
+      proposal_pick[c] = '0;
+      for (int p = 0; p < ORDER_W; p++) begin
+        if (proposal_order[c][p] && !(|(proposal_order[c] & ~ORDER_W'((48'd2 << p) - 48'd1)))) begin
+          proposal_pick[c][p % ENGINES] = 1'b1;
+        end
+      end
+    end
+    proposal_onehot = proposal_pick[0];
+    proposal_rank = '0;
+    for (int c = 1; c < RANKS; c++) begin
+      if (|proposal_class[c]) begin
+        proposal_onehot = proposal_pick[c];
+        proposal_rank = rank_t'(c);
+      end
+    end
+    proposal = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (proposal_onehot[e]) begin
+        proposal = proposal | engine_t'(e);
+      end
+    end
   end
 
   // The descriptor, credit and hold checks are registered from the counts
@@ -470,63 +600,145 @@ module wru_distributor
   // between two compares of the descriptor count, which keeps it off the adder.
   // A new group needs room for a full beat on top of up to a beat in flight, so
   // the credit is checked before those rows are taken off.
-  // The group's size is not known at its start, and the engine that takes it
-  // stops emitting while it writes, so only an empty ring takes any group of
-  // up to a whole ring at the input rate; the input stalls whenever the engine
-  // of the open group runs out of credit. An engine whose tile neighbour is
-  // idle has the tile's result lane to itself. The class is chosen a cycle
-  // ahead to keep it off the search. A class that empties meanwhile only
-  // delays the search by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_q <= '0;
-      empty_q <= '0;
-      roomy_q <= '0;
-      alone_q <= '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        room_q[l] <= '0;
+      end
       class_q[0] <= '0;
       class_q[1] <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         free_q[e] <= descriptor_left[e] & (credit_next[e] >= CREDIT_COUNT_W'(2 * LANES)) & ~held_next[e];
-        empty_q[e] <= credit_next[e] == CREDIT_COUNT_W'(RING_SLOTS);
-        roomy_q[e] <= credit_next[e] >= CREDIT_COUNT_W'(RING_SLOTS * 3 / 4);
-        alone_q[e] <= empty_q[e] & empty_q[e ^ 1];
       end
+      room_q <= room_next;
+
+      // the lowest ranks that still give the list a beat's worth of engines
       for (int s = 0; s < 2; s++) begin
-        if (|(avail[s] & alone_q)) begin
-          class_q[s] <= alone_q;
-        end else if (|(avail[s] & empty_q)) begin
-          class_q[s] <= empty_q;
-        end else if (|(avail[s] & roomy_q)) begin
-          class_q[s] <= roomy_q;
-        end else begin
-          class_q[s] <= '1;
+        class_q[s] <= '1;
+        for (int c = RANKS - 2; c >= 0; c--) begin
+          if ($countones(avail[s] & below[c]) >= LANES - 1) begin
+            class_q[s] <= below[c];
+          end
         end
       end
     end
   end
 
-  // candidate list: the engines of the next new groups, in order
-  logic [2:0] consumed;
-  logic [2:0] remaining;
-  logic [2:0] total;
+  // last candidate and its reserve
+  // The reserve moves up when the last candidate is taken or outranked, and
+  // the proposal fills whichever is empty or outranked. A proposal that the
+  // list took in the same cycle is dropped. Among empty tiles the last
+  // candidate follows the proposal, so an idle unit still turns through the
+  // engines cycle by cycle.
+  logic       proposal_usable;
+  rank_t      last_rank;
+  rank_t      reserve_rank;
+
+  function automatic rank_t rank_of(engine_set_t onehot, ranks_t masks);
+    rank_t rank;
+    rank = '0;
+    for (int c = 1; c < RANKS; c++) begin
+      if (|(onehot & masks[c])) begin
+        rank = rank_t'(c);
+      end
+    end
+    return rank;
+  endfunction
 
   always_comb begin
-    consumed = issue_full ? start_count : 3'd0;
-    remaining = candidate_count - consumed;
+    proposal_usable = proposed_valid & ~(|(proposed_onehot & listed));
+    last_rank = rank_of(last_candidate_onehot, rank_mask);
+    reserve_rank = rank_of(reserve_onehot, rank_mask);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assigned_q <= '0;
+      proposed_valid <= 1'b0;
+      proposed <= '0;
+      proposed_onehot <= '0;
+      proposed_rank <= '0;
+      last_candidate_valid <= 1'b0;
+      last_candidate <= '0;
+      last_candidate_onehot <= '0;
+      reserve_valid <= 1'b0;
+      reserve <= '0;
+      reserve_onehot <= '0;
+    end else begin
+      assigned_q <= assigned;
+      proposed_valid <= |proposal_onehot;
+      proposed <= proposal;
+      proposed_onehot <= proposal_onehot;
+      proposed_rank <= proposal_rank;
+      if (take_last || !last_candidate_valid) begin
+        if (reserve_valid) begin
+          last_candidate_valid <= 1'b1;
+          last_candidate <= reserve;
+          last_candidate_onehot <= reserve_onehot;
+          reserve_valid <= proposal_usable;
+          reserve <= proposed;
+          reserve_onehot <= proposal_usable ? proposed_onehot : '0;
+        end else begin
+          last_candidate_valid <= proposal_usable;
+          last_candidate <= proposed;
+          last_candidate_onehot <= proposal_usable ? proposed_onehot : '0;
+        end
+      end else if (reserve_valid && reserve_rank > last_rank) begin
+        last_candidate <= reserve;
+        last_candidate_onehot <= reserve_onehot;
+        reserve <= last_candidate;
+        reserve_onehot <= last_candidate_onehot;
+      end else if (proposal_usable && (proposed_rank > last_rank || proposed_rank == rank_t'(RANKS - 1))) begin
+        last_candidate <= proposed;
+        last_candidate_onehot <= proposed_onehot;
+        reserve_valid <= 1'b1;
+        reserve <= last_candidate;
+        reserve_onehot <= last_candidate_onehot;
+      end else if (proposal_usable && (!reserve_valid || proposed_rank > reserve_rank)) begin
+        reserve_valid <= 1'b1;
+        reserve <= proposed;
+        reserve_onehot <= proposed_onehot;
+      end
+    end
+  end
+
+  // listed candidates: the engines of the other new groups, in order
+  // With a last candidate the beat's last group does not take from the list,
+  // so the list moves on by one start fewer.
+  logic        list_taken;
+  logic [2:0]  remaining;
+  logic [2:0]  total;
+  engine_t     shifted [LANES];
+  engine_set_t shifted_onehot [LANES];
+
+  always_comb begin
+    list_taken = listed_taken[0];
+    remaining = list_taken ? room - start_count : candidate_count;
     total = ({1'b0, remaining} + {1'b0, found_count[0]} > 4'(LANES)) ? 3'(LANES) : remaining + found_count[0];
+    for (int k = 0; k < LANES; k++) begin
+      shifted[k] = '0;
+      shifted_onehot[k] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (3'(k) + start_count == 3'(j) + 3'(last_candidate_valid)) begin
+          shifted[k] = candidate[j];
+          shifted_onehot[k] = candidate_onehot[j];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_count <= '0;
-      search_from <= '0;
+      search_from <= engine_t'(SEARCH_START);
       for (int k = 0; k < LANES; k++) begin
         candidate[k] <= '0;
         candidate_onehot[k] <= '0;
       end
     end else begin
-      if (consumed == 3'd0 && found_count[1] >= candidate_count) begin
+      if (!list_taken && (found_count[1] >= candidate_count || found_count[1] >= 3'(LANES - 1))) begin
         candidate_count <= found_count[1];
         for (int k = 0; k < LANES; k++) begin
           candidate[k] <= found[1][k];
@@ -536,8 +748,10 @@ module wru_distributor
         candidate_count <= total;
         for (int k = 0; k < LANES; k++) begin
           if (3'(k) < remaining) begin
-            candidate[k] <= candidate[2'(3'(k) + consumed)];
-            candidate_onehot[k] <= candidate_onehot[2'(3'(k) + consumed)];
+            if (list_taken) begin
+              candidate[k] <= shifted[k];
+              candidate_onehot[k] <= shifted_onehot[k];
+            end
           end else if (3'(k) < total) begin
             candidate[k] <= found[0][2'(3'(k) - remaining)];
             candidate_onehot[k] <= found_onehot[0][2'(3'(k) - remaining)];
@@ -547,8 +761,11 @@ module wru_distributor
           end
         end
       end
-      // the search start turns by one engine a cycle, which spreads the groups
-      // as well as following the last engine found and keeps this path short
+      // The search start turns by one engine a cycle, which spreads the groups
+      // as well as following the last engine found and keeps this path short.
+      // It starts at engine 3 because the proposal, two cycles ahead of its
+      // use, is the engine before it, so an idle unit gives the group that
+      // starts k cycles after reset engine k mod 12.
       search_from <= (search_from == engine_t'(ENGINES - 1)) ? '0 : search_from + engine_t'(1);
     end
   end
