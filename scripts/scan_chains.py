@@ -192,7 +192,7 @@ class Tracer:
                 net = pins["SI"][0]
             elif cell.startswith(("BUF", "HB")):
                 net = pins["A"][0]
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = pins["A"][0]
             elif cell in self.modules and pin.startswith("scan_out["):
