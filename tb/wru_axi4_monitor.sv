@@ -97,6 +97,24 @@ module wru_axi4_monitor (
                           length + 1));
   endfunction
 
+  // back to the state at time zero
+  function automatic void clear();
+    epoch = 0;
+    low_cycles = 0;
+    high_cycles = 0;
+    aw_epoch = 0;
+    ar_epoch = 0;
+    write_data.delete();
+    write_beat = 0;
+    for (int i = 0; i < 16; i++) begin
+      writes_open[i].delete();
+      reads_open[i].delete();
+      read_beat[i] = 0;
+    end
+    drained_beats = 0;
+    drained_responses = 0;
+  endfunction
+
   always @(posedge clk) begin
     if (!aresetn) begin
       write_data.delete();

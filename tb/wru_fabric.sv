@@ -106,6 +106,32 @@ module wru_fabric (
     return cycle < stall_until;
   endfunction
 
+  // back to the state at time zero
+  task automatic clear();
+    ready_percent = 100;
+    write_latency_min = 2;
+    write_latency_max = 12;
+    read_latency_min = 2;
+    read_latency_max = 12;
+    stall_until = 0;
+    read_hold = 0;
+    write_error_next = 0;
+    read_error_next = 0;
+    write_bursts = 0;
+    read_bursts = 0;
+    write_beats = 0;
+    empty_beats = 0;
+    error_responses = 0;
+    memory.delete();
+    address_queue.delete();
+    response_queue.delete();
+    read_queue.delete();
+    held_beats.delete();
+    write_count = 0;
+    read_count = 0;
+    cycle <= 0;
+  endtask
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!aresetn) begin

@@ -286,6 +286,39 @@ module wru_scoreboard
   // Outputs are judged only once the first core reset has acted, since a
   // gate-level run starts from random or all-ones state.
   bit reset_acted = 0;
+
+  // back to the state at time zero
+  task automatic clear();
+    groups.delete();
+    group_of_row.delete();
+    open_group = -1;
+    next_serial = 0;
+    need_start = 1;
+    cycle <= 0;
+    low_cycles = 0;
+    rows_accepted = 0;
+    results_accepted = 0;
+    dropped_rows = 0;
+    groups_closed = 0;
+    groups_checked = 0;
+    spill_records = 0;
+    spill_records_unmatched = 0;
+    late_results = 0;
+    keys_shown = 0;
+    staging_query = QUERY_RESET;
+    active_query = QUERY_RESET;
+    previous_query = QUERY_RESET;
+    commit_in_flight = 0;
+    commit_write_open = 0;
+    commit_answered_at = -1.0;
+    staging_spill = SPILL_RESET;
+    active_spill = SPILL_RESET;
+    spill_pending = 0;
+    spill_bursts.delete();
+    spill_beat = 0;
+    reset_acted = 0;
+  endtask
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin

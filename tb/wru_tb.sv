@@ -656,17 +656,54 @@ module wru_tb;
       fail($sformatf("RESULTS_OUT %0d, %0d results accepted", data, u_score.results_accepted));
   endtask
 
-  task automatic finish_bench();
+  // tests of this run and their verdicts
+  string       test_names[$];
+  string       test_name;
+  int          test_index = -1;
+  string       failed_tests[$];
+  int unsigned run_errors = 0;
+  longint      run_cycles = 0;
+  always @(posedge clk)
+    run_cycles <= run_cycles + 1;
+
+  function automatic void end_test();
     note($sformatf("%0d groups checked, %0d rows in, %0d results, %0d spill records checked, %0d cycles",
                    u_score.groups_checked, u_score.rows_accepted, u_score.results_accepted,
                    u_score.spill_records, cycle));
     note($sformatf("spill: %0d write bursts, %0d beats, %0d read bursts, %0d beats drained",
                    u_fabric.write_bursts, u_fabric.write_beats, u_fabric.read_bursts,
                    u_spill_monitor.drained_beats));
-    if (errors == 0)
+    if (errors == 0) begin
+      $display("TEST %s PASS", test_name);
+    end else begin
+      $display("TEST %s FAIL (%0d errors)", test_name, errors);
+      failed_tests.push_back(test_name);
+    end
+    run_errors += errors;
+    errors = 0;
+    result_errors = 0;
+  endfunction
+
+  function automatic string joined(string names[$]);
+    string text = "";
+    foreach (names[n])
+      text = (n == 0) ? names[n] : {text, ", ", names[n]};
+    return text;
+  endfunction
+
+  // a test that gives up ends the run, and the tests after it are listed as not run
+  task automatic finish_bench();
+    string skipped[$];
+    end_test();
+    for (int t = test_index + 1; t < test_names.size(); t++)
+      skipped.push_back(test_names[t]);
+    if (skipped.size() > 0)
+      note($sformatf("not run: %s", joined(skipped)));
+    note($sformatf("%0d of %0d tests run in %0d cycles", test_index + 1, test_names.size(), run_cycles));
+    if (run_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors in %s)", run_errors, joined(failed_tests));
     $finish;
   endtask
 
@@ -1979,47 +2016,120 @@ module wru_tb;
     check_counters();
   endtask
 
-  // watchdog
+  // watchdog over the whole run
   longint watchdog_cycles;
   initial begin
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       watchdog_cycles = 400000;
-    wait (cycle >= watchdog_cycles);
-    fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+    wait (run_cycles >= watchdog_cycles);
+    fail($sformatf("watchdog after %0d cycles, in test %s", watchdog_cycles, test_name));
     finish_bench();
   end
 
-  string test_name;
+  // Each test starts as it does alone: the three resets asserted at the clock phase of time zero,
+  // bench, fabric and monitors cleared and the random numbers reseeded, so it draws the same stimulus.
+  task automatic restart(int unsigned start_seed);
+    @(negedge clk iff !reg_clk);
+    rst_n = 0;
+    reg_rst_n = 0;
+    spill_aresetn = 0;
+    x_check = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    cycle <= 0;
+    csr_write_cycle = 0;
+    row_valid <= 0;
+    row_mask <= '0;
+    row_start <= '0;
+    row_end <= 0;
+    row_id <= '0;
+    row_key <= '0;
+    row_payload <= '0;
+    res_ready <= 0;
+    row_hold = 0;
+    beat_queue.delete();
+    row_pool.delete();
+    beats_sent = 0;
+    idle_cycles = 0;
+    stall_cycles = 0;
+    foreach (spill_engine_seen[e])
+      spill_engine_seen[e] = 0;
+    watch_rows = 0;
+    watch_seen = 0;
+    watch_others = 0;
+    res_ready_percent = 100;
+    res_hold_until = 0;
+    bist_watch = 0;
+    race_watch = 0;
+    csr_traffic_on = 0;
+    wru_sim_fault::enable = 0;
+    wru_sim_fault::path_part_first = "";
+    wru_sim_fault::path_part_second = "";
+    wru_sim_fault::address = 0;
+    wru_sim_fault::bit_index = 0;
+    wru_sim_fault::stuck_value = 0;
+    u_fabric.clear();
+    u_score.clear();
+    u_spill_monitor.clear();
+    void'($urandom(start_seed));
+  endtask
+
+  // +test takes one name or several joined by commas, run in order
+  function automatic void split_names(string list);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   int unsigned seed;
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_names(list);
+    if (test_names.size() == 0)
+      test_names.push_back(list);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
     long_run = $test$plusargs("long");
-    next_id = $urandom;
-    power_up();
-    note($sformatf("test %s seed %0d", test_name, seed));
-    case (test_name)
-      "workload": test_workload();
-      "mbist": test_mbist();
-      "spill": test_spill();
-      "short": test_short();
-      "lanes": test_lanes();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "commit": test_commit();
-      "bist_traffic": test_bist_traffic();
-      "backpressure": test_backpressure();
-      "overflow": test_overflow();
-      "registers": test_registers();
-      "readback": test_readback();
-      "release": test_release();
-      "bist_race": test_bist_race();
-      "sustained": test_sustained();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    foreach (test_names[t]) begin
+      test_index = t;
+      test_name = test_names[t];
+      if (t == 0)
+        void'($urandom(seed));
+      else
+        restart(seed);
+      next_id = $urandom;
+      power_up();
+      note($sformatf("test %s seed %0d", test_name, seed));
+      case (test_name)
+        "workload": test_workload();
+        "mbist": test_mbist();
+        "spill": test_spill();
+        "short": test_short();
+        "lanes": test_lanes();
+        "reset_core": test_reset_core();
+        "reset_reg": test_reset_reg();
+        "commit": test_commit();
+        "bist_traffic": test_bist_traffic();
+        "backpressure": test_backpressure();
+        "overflow": test_overflow();
+        "registers": test_registers();
+        "readback": test_readback();
+        "release": test_release();
+        "bist_race": test_bist_race();
+        "sustained": test_sustained();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+      if (t + 1 < test_names.size())
+        end_test();
+    end
     finish_bench();
   end
 
