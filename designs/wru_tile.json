@@ -58,21 +58,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=mbist",
-   "+test=spill",
-   "+test=short",
-   "+test=lanes",
-   "+test=reset_core",
-   "+test=reset_reg",
-   "+test=commit",
-   "+test=bist_traffic",
-   "+test=backpressure",
    "+test=overflow",
-   "+test=registers",
-   "+test=readback",
-   "+test=release",
-   "+test=bist_race",
-   "+test=sustained"
+   "+test=sustained",
+   "+test=spill,lanes,registers",
+   "+test=readback,short",
+   "+test=release,commit",
+   "+test=mbist,bist_race",
+   "+test=backpressure,bist_traffic,reset_core,reset_reg"
   ],
   "instance": "dut.u_tile_n0",
   "timescale": "1ns/1ps"

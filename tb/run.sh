@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench once and runs each test, from the repository root.
-# Usage: tb/run.sh [TEST ...]   (default: every test)
+# Usage: tb/run.sh [RUN ...], a run being one test or several joined by commas (default: every run)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,8 +8,8 @@ build=build/tb
 period=0.7407
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload mbist spill short lanes reset_core reset_reg commit bist_traffic backpressure overflow registers
-         readback release bist_race sustained)
+  tests=(workload overflow sustained spill,lanes,registers readback,short release,commit mbist,bist_race
+         backpressure,bist_traffic,reset_core,reset_reg)
 fi
 
 mkdir -p "$build"
@@ -25,8 +25,8 @@ for test in "${tests[@]}"; do
   "$build/obj/wru_tb" "+test=$test" "+period_ns=$period" >"$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
-  printf '%-14s %6.1f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
-  grep -E '^FIGURE' "$log" || true
+  printf '%-46s %6.1f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
+  grep -E '^(FIGURE|TEST .* FAIL)' "$log" || true
   if [ "$verdict" != "BENCH PASS" ] || grep -qE '^ERROR|%Error|Assertion failed' "$log"; then
     grep -m 3 -E '^ERROR|%Error' "$log" || true
     failed=$((failed + 1))

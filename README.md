@@ -135,7 +135,7 @@ one failure that it excuses. In short:
 | `make power-sources` | the top's supply bump points for sign-off, from its floorplan |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make equiv` | proves the last netlist of each level equal to the RTL |
-| `tb/run.sh [TEST ...]` | the top testbench, every run or the named ones |
+| `tb/run.sh [RUN ...]` | the top testbench, every run or the named ones; a run is a test or several joined by commas (`spill,lanes`) |
 | `make ci` | the test command: everything CI runs (`.ci/run` calls it) |
 
 Build outputs go to `build/`, which is best made a link to a folder under
