@@ -271,3 +271,23 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 304,870 (with tiles)
      - 012-top-clock-mux-hold-trim-and-clock-taps
+   * - 13 (four RTL mends)
+     - ``wru_tile``
+     - GDS
+     - +12.4
+     - 0
+     - +6.0
+     - 3,502
+     - 0
+     - 33,184 (with macros)
+     - 013-port-defects-new-layout-and-signoff-groups
+   * - 13 (four RTL mends)
+     - ``wru``
+     - GDS
+     - -95.4
+     - -42.5
+     - +10.2
+     - 909
+     - 0
+     - 304,738 (with tiles)
+     - 013-port-defects-new-layout-and-signoff-groups
