@@ -10,82 +10,78 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![The tile after routing (run 6): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
-**Status: the tile is signed off, the top is not.** The tile's full
-sign-off run (`runs/008-signoff-wru_tile.txt`, run 8's layout) ends in
-**SIGNOFF PASS** (28 checks pass). The committed files build the top of
-run 10 (`build/flow20`), and run 11
-(`runs/011-rebuild-own-drop-check-and-signoff-groups.rst`) rebuilt both
-levels from them on a new machine, in 21 minutes, with the same flow
-figures: tile setup +1.70 ps and hold +5.60 ps, top setup -80.29 ps (TNS
--55.6 ns) and hold +1.25 ps. The top has not had a whole sign-off run that
-ended. Run 11's, on the rebuilt layout, was ended by the kernel after
-1 h 31 min when the machine's memory ran out, and the top was then judged
-in groups (`runs/011-signoff-wru.txt`). On that layout, lock, size, design,
-structure, bench, coverage, equiv, gate-level runs, placement, rtl, power,
-crossings, grid, parasitics, electrical and corners pass, and sign-off's
-DRC finds no violation in the 1,307 of 6,534 windows it draws, with the
-0.312 um M5 straps.
-Open are mutants (25 of 30), slack (setup -68.2 ps in func and mbist at the
-slow corner, 1,895 ends; hold +5.0 ps), the drop (VDD 1.61%, VSS 1.71% at
-the tile instances in func and mbist, `tool:` rows, since sign-off draws each tile's current
-at the ends and the middle of its pin straps) and routing (the strips that ran
-list 679 router markers on M2 to M7 that the router's own check does not
-report). LVS, macros and the four timing audits were not run on this
-layout (they passed on run 10's `build/flow17`), and levels, goals and
-record need whole runs at both levels.
+**Status: neither level is signed off on the current RTL.** Run 13
+(`runs/013-port-defects-new-layout-and-signoff-groups.rst`) mended four
+faults seen at the unit's ports (the read-back of a spilled group, slot
+release in a spilled group, a memory test start against a row beat, and the
+input rate with long groups among one-row groups) and laid out both levels
+again with `make flow`. Flow figures: tile setup +12.43 ps and hold
++5.97 ps, top setup -95.37 ps (TNS -42.5 ns) and hold +10.24 ps, no router
+violation at either level. Sign-off was run in groups on that layout
+(`runs/013-signoff.txt`), with no whole run at either level.
+At the tile, every layout group passes (placement, parasitics, electrical,
+slack at +17.1 ps setup and +4.7 ps hold, corners, routing, power, ir, size,
+structure, grid, crossings, equiv, rtl, macros, LVS and DRC). Its bench
+fails on one run, and coverage and mutants then cannot run. At the top, lock,
+design, structure, equiv, rtl and placement pass, and size and bench fail.
+The last whole tile run that ended in **SIGNOFF PASS**
+(`runs/008-signoff-wru_tile.txt`) was on run 8's layout and the RTL before
+these mends.
 
+The bench's `sustained` run fails on the input rate. Groups of 1,024 rows
+among one-row groups now reach 4,000 rows per 1,000 cycles, but groups of
+512 rows among one-row groups reach 3,945. The distributor change that gave
+the first also added about 7,300 cells to the top's synthesis, so the top's
+size check fails (97,189 against 90,000).
+
+The top's setup does not close. Its worst paths run from the spill and row
+input ports, whose budgets count from the registers' mean clock arrival,
+about 0.82 ns down the top's tree at the slow corner, with no reconvergence
+credit, so the derates on both ends of such a path cost it about 120 ps.
 The project's own drop check (`make check-ir`) stands in for sign-off's at
-the top. It draws each tile's current along its pin straps, through their
-1,595 M7 crossings a rail, and reads VDD 0.724% and VSS 0.759% in func and
-mbist on the rebuilt layout, against 1.5%. The top's setup does not close:
-its worst paths run from the spill and row input ports, whose budgets count
-from the registers' mean clock arrival, about 0.84 ns down the top's tree
-at the slow corner, with no reconvergence credit, so the derates on both
-ends of such a path cost it about 80 ps. Run 12
-(`runs/012-top-clock-mux-hold-trim-and-clock-taps.rst`) took the flow's
-figure to -58.8 ps with three flow changes, but sign-off read -80.6 ps and
-shift-mode hold failed on that layout, so those changes were not landed.
+the top (a `tool:` row). It draws each tile's current along its pin straps,
+through their 1,595 M7 crossings a rail, and reads VDD 0.387% and VSS 0.541%
+on run 13's layout with its own cell powers (VDD 0.724%, VSS 0.759% on run
+11's layout with sign-off's instance powers), against 1.5%.
 
 ![The top's supply grid over a 36 x 23 um window of the spine (run 10, build/flow20, drawn by flow/grid_picture.py): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
 
-Figures are from run 11's sign-off groups on the rebuilt top
-(`build/flow`, the layout of run 10's `build/flow20`) and run 8 for the tile
-(`build/flow13`'s tile, which run 11 rebuilt with the same flow figures),
-unless a row names another run or layout. They were read at commit 61072a8
-and its record commits.
+Figures are from run 13's layout (`build/flow`, built from commit ed0d586,
+whose RTL and flow files later commits leave unchanged), its sign-off groups
+and own checks, read at commit 610f122, unless a row names another run.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
-988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The one
-RTL change since (43c1f74) came from the failing workload run and from the
-gate-level runs' credit assertion (`runs/005-workload-and-pin-edges.rst`);
-the outlines are unchanged.
+988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The RTL
+has changed twice since, in 43c1f74 after the failing workload run and the
+gate-level runs' credit assertion (`runs/005-workload-and-pin-edges.rst`),
+and in run 13's four mends. The outlines are unchanged.
 
 ## Targets and results
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +1.70 ps; top on `build/flow17`: -78.8 ps in the flow, -59.6 ps in sign-off (647 ends); on `build/flow20` and run 11's rebuild of it: -80.3 ps in the flow, -68.2 ps in sign-off (1,895 ends) | tile met, top open |
-| Hold after extraction, fast corner | slack at least 0 | tile +5.60 ps; top on `build/flow17`: +4.24 ps in the flow, +6.2 ps in sign-off; on `build/flow20` and its rebuild: +1.25 ps in the flow, +5.0 ps in sign-off (`build/flow18`, with a 4 ps ECO margin: -2.5 ps in sign-off) | met on both top layouts |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass in sign-off (run 8); top on `build/flow17` (run 10's whole run): func and mbist setup -59.6 ps at the slow corner, every other mode and corner met, hold +6.2 ps at worst; on run 11's rebuild of `build/flow20`: func and mbist setup -68.2 ps at the slow corner, every other mode and corner met, hold +5.0 ps at worst | tile met, top open |
-| Router violations | none | tile 0 in the router and in sign-off's routing check (run 8); top 0 in the router, and sign-off's routing check lists 679 router markers in its first strips on run 11's layout | tile met, top open |
-| Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | 4,000 (`workload`, seeds 1 to 13); one-row and eight-row groups 4,000 (`short`) | met |
-| March C- over all 96 macros | at most 20,000 core cycles | 2,579 (one session of 16 a tile), 10,257 (four sessions of four) | met (simulation) |
-| Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,428 | met |
-| Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 90,211 synthesized; sign-off's size check passed on run 6's 90,091 (it leaves buffers and ties aside) | met |
-| Unit size | about 300,000 cells, 96 macros | 674,779 synthesized cells, 96 macros | open (over twice the estimate) |
-| SLVT share | at most 25% at each level and over the unit | tile 16.51%, top 13.54%, unit 15.83% on `build/flow17`; top 15.92%, unit 16.40% on `build/flow20` (`make check-levels`) | met |
-| Flat timing across both levels, every mode | no negative slack | `build/flow17`: func and mbist setup -65.5 ps (683 ends, all inside the top), shift hold -3.8 ps at the slow corner at one scan input; `build/flow20`: func and mbist setup -72.0 ps (1,954 ends, all inside the top), shift hold -5.1 ps at the fast corner from `u_registers.csr_rresp[0]` to its output port (`make check-levels`) | open |
-| Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,880; every chain shifts (`make check-scan`) | open |
-| SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 61.3 ps fast, 123.5 ps slow (least over the 16 SRAMs) | met |
-| Tile utilization | 62% | 62% at floorplan, 72% routed; tile 295.5 x 157.7 um | met at floorplan |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +12.43 ps in the flow, +17.1 ps in sign-off; top -95.37 ps in the flow (TNS -42.5 ns) | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +5.97 ps in the flow, +4.7 ps in sign-off; top +10.24 ps in the flow | met |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (run 13); top: not run on run 13's layout (run 11's layout: func and mbist setup -68.2 ps at the slow corner, every other mode and corner met) | tile met, top open |
+| Router violations | none | 0 at both levels in the router; tile 0 in sign-off's routing check; the top's routing check not run on run 13's layout (run 11's strips listed 679 router markers) | tile met, top open |
+| Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | `sustained`: 1,024-row groups among one-row groups 4,000, 512-row groups among one-row groups 3,945, sizes 1 to 1,024 4,000; `workload` 4,000 (3,909 at seed 11); one-row and eight-row groups 4,000 (`short`) | open |
+| March C- over all 96 macros | at most 20,000 core cycles | 2,581 (one session of 16 a tile), 10,257 (four sessions of four, run 7) | met (simulation) |
+| Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,768 | met |
+| Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 97,459 synthesized, 97,189 in sign-off's size check (buffers and ties aside) | open |
+| Unit size | about 300,000 cells, 96 macros | 684,067 synthesized cells, 96 macros | open (over twice the estimate) |
+| SLVT share | at most 25% at each level and over the unit | tile 15.61%, top 20.19%, unit 16.47% (`make check-levels`) | met |
+| Flat timing across both levels, every mode | no negative slack | func and mbist setup -89.53 ps (727 ends, all inside the top), shift hold -23.83 ps at the fast corner from `u_registers.write_response` to `csr_bresp[1]` (3 ends) (`make check-levels`) | open |
+| Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,886; every chain shifts (`make check-scan`) | open |
+| SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 61.3 ps fast, 123.5 ps slow (least over the 16 SRAMs, run 8); not measured on run 13's layout | met on run 8's layout |
+| Tile utilization | 62% | 62% at floorplan, 71% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in run 8's tile sign-off; tile mbist VDD 0.449%, VSS 0.338% (run 7); top in sign-off VDD 1.61%, VSS 1.71% at the tile instances in func (run 11, `build/flow`), where it draws each tile's current at the ends and the middle of its pin straps; top in the own check (`make check-ir`, run 11), with the current along the straps, VDD 0.724%, VSS 0.759% in func and mbist; sign-off's mbist group (run 11) reads the same VDD 1.61% and VSS 1.71% at 0.906 W | tile met, top met in the own check and open in sign-off (`tool:` row) |
-| Coverage, lines and branches | 90% at each level | sign-off's coverage check passes at both levels | met |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | tile 27 of 30 (90%), control draw 15 of 20; top 25 of 30 (83.3%), control draw 18 of 20 | tile met, top open |
-| Gate-level runs | every bench run on both netlists, random starts | tile 24 of 24 (run 7, and run 11's tile run); top 24 of 24 in run 10's whole run on `build/flow17` and in run 11's on `build/flow` | met |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in sign-off (run 13); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.387%, VSS 0.541% with its own cell powers; top in sign-off not run on run 13's layout (run 11: VDD 1.61%, VSS 1.71% at the tile instances, a `tool:` row) | tile met, top met in the own check and open in sign-off |
+| Coverage, lines and branches | 90% at each level | not run on run 13's RTL: sign-off runs coverage only on a bench whose every run passes (it passed at both levels on run 11's RTL) | open |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | not run on run 13's RTL, for the same reason; tile 27 of 30 (run 8), top 25 of 30 (run 10) on the RTL before | open |
+| Gate-level runs | every bench run on both netlists, random starts | not run on run 13's netlists; 24 of 24 at both levels on run 11's | open |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass on the tile (run 7) and on the top (run 10's whole run on `build/flow17`, run 11's on `build/flow`); the project's own proofs end undecided at their budget | met by sign-off, own proofs open |
+| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass at both levels on run 13's layout; the project's own proofs end undecided | met by sign-off, own proofs open |
 | Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
 
 ## Open items
@@ -93,34 +89,33 @@ the outlines are unchanged.
 Every miss stands in `signoff/pending` with its figure, under the key of the
 one failure that it excuses. In short:
 
-- Top setup: -68.2 ps in sign-off on run 11's rebuild of `build/flow20`
-  (1,895 ends), -59.6 ps in run 10's whole run on `build/flow17`. The worst
-  paths run from the spill and row input ports (`spill_awready` into the sum
-  of `writes_outstanding`, `spill_arready` into `reads_outstanding`), whose
-  budgets count from the registers' mean clock arrival about 0.84 ns down
-  the top's tree with no reconvergence credit, and inside the distributor's
-  engine search. Run 12's flow changes (a test clock multiplexer with the
-  clock on one pin, a hold trim fix, late launch registers one clock stage
-  up) improved the flow's figure but not sign-off's, and broke shift-mode
-  hold, which the flow does not time. An RTL change that registers the
-  address handshakes (run 10's trial) is still to be judged on a layout
-  whose clock tree matches.
-- Top drop in sign-off: VDD 1.61%, VSS 1.71% at the tile instances, where
-  sign-off draws each tile's current. This is a `tool:` row; the own check
-  reads 0.724% and 0.759%.
-- Top routing check: router markers that the router's own check does not
-  report (Lef58 end-of-line keep-out on M2 and M3, spacing and minimum width
-  on M3 to M7), 679 in the strips that ran in run 11.
-- Mutants at the top: 25 of 30 against 26 (five survivors, argued
-  equivalent).
+- Input rate: 512-row groups among one-row groups reach 3,945 rows per
+  1,000 cycles (the bench's `sustained` run). One-row groups sent to busy
+  rings hold their descriptors for about 600 cycles, so beats with four new
+  groups find too few listed engines. While this run fails, sign-off runs
+  neither coverage nor mutants at either level.
+- Top size: 97,189 cells against 90,000, after the distributor's engine
+  choice for the open group (rank counts and a proposal search).
+- Top setup: -95.37 ps in the flow on run 13's layout, from `spill_wready`
+  into `u_spill_port.wdata`. The worst paths run from the spill and row
+  input ports, whose budgets count from the registers' mean clock arrival
+  with no reconvergence credit. Run 12's flow changes (a test clock
+  multiplexer with the clock on one pin, a hold trim fix, late launch
+  registers one clock stage up) improved the flow's figure but not
+  sign-off's, and broke shift-mode hold, which the flow does not time.
+- Flat timing: func and mbist setup -89.53 ps inside the top, shift hold
+  -23.83 ps on the register port's write response outputs.
+- Top drop in sign-off (run 11's layout): VDD 1.61%, VSS 1.71% at the tile
+  instances, where sign-off draws each tile's current. This is a `tool:` row;
+  the own check passes.
+- Top routing check (run 11's layout): router markers that the router's own
+  check does not report, 679 in the strips that ran.
 - The unit is more than twice its cell estimate, so the scan chains are
-  about twice their limit; flat timing fails on the top's setup and on one
-  shift-mode hold path.
-- No whole sign-off run of the top has ended. One takes about five and a
+  about twice their limit.
+- No whole sign-off run at either level on run 13's RTL, so levels, goals
+  and record have no verdict. The top's whole run takes about five and a
   half hours alone on this machine and must run alone, since beside another
-  sign-off run the machine's memory runs out. Levels, goals and record need
-  one at each level, and LVS, macros and the four timing audits were not
-  run on run 11's layout.
+  sign-off run the machine's memory runs out.
 
 ## Building
 
