@@ -170,8 +170,11 @@ Groups of ``signoff run --only``, each with its own output folder, on
 ``wru_tile``: lock, design, placement, parasitics, electrical, slack (setup
 +17.1 ps, hold +4.7 ps), corners, routing, power (137.21 mW), ir, size,
 structure, grid, crossings, equiv, rtl, macros, lvs and drc (96 of 480
-windows) pass. Bench fails on the sustained run alone, and coverage and
-mutants cannot run, since both need every bench run to pass.
+windows) pass. Bench fails on the sustained run alone, and so do the
+gate-level runs (30 of 32 items pass, on the synthesized and routed netlists,
+with the bench before its runs were folded; the sustained run reads the same
+3,945 there). Coverage and mutants cannot run, since both need every bench
+run to pass.
 
 ``wru``: lock, design, structure, equiv, rtl and placement pass. Size fails
 (97,189 cells against 90,000). Bench fails on the sustained run alone.
@@ -194,8 +197,9 @@ The own checks on ``build/flow``:
 - ``make check-x`` and ``make check-ir`` pass (drop VDD 0.387%, VSS 0.541%
   in func and mbist, with the check's own cell powers, not sign-off's).
 
-Not run on this layout: the whole runs at both levels (so levels, goals and
-record have no verdict), the tile's gate-level runs and timing audits and the
-top's other groups (see the sign-off excerpts for those that ended before the
-record was written), sign-off's DRC and routing check of the top, and the
-equivalence proofs of ``make equiv``.
+Not ended when this record was written: the tile's timing audits (clocks,
+sdc, constrained, exceptions) and faults check, and the top's groups that
+``runs/013-signoff.txt`` shows without a verdict. Not run on this layout: the
+whole runs at both levels (so levels, goals and record have no verdict), the
+tile's mbist variant, the top's gate-level runs, coverage, mutants, DRC,
+routing check, timing audits and mbist variant.

@@ -22,7 +22,8 @@ violation at either level. Sign-off was run in groups on that layout
 At the tile, every layout group passes (placement, parasitics, electrical,
 slack at +17.1 ps setup and +4.7 ps hold, corners, routing, power, ir, size,
 structure, grid, crossings, equiv, rtl, macros, LVS and DRC). Its bench
-fails on one run, and coverage and mutants then cannot run. At the top, lock,
+fails on one run, the gate-level runs on that run alone, and coverage and
+mutants then cannot run. At the top, lock,
 design, structure, equiv, rtl and placement pass, and size and bench fail.
 The last whole tile run that ended in **SIGNOFF PASS**
 (`runs/008-signoff-wru_tile.txt`) was on run 8's layout and the RTL before
@@ -79,7 +80,7 @@ and in run 13's four mends. The outlines are unchanged.
 | Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in sign-off (run 13); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.387%, VSS 0.541% with its own cell powers; top in sign-off not run on run 13's layout (run 11: VDD 1.61%, VSS 1.71% at the tile instances, a `tool:` row) | tile met, top met in the own check and open in sign-off |
 | Coverage, lines and branches | 90% at each level | not run on run 13's RTL: sign-off runs coverage only on a bench whose every run passes (it passed at both levels on run 11's RTL) | open |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | not run on run 13's RTL, for the same reason; tile 27 of 30 (run 8), top 25 of 30 (run 10) on the RTL before | open |
-| Gate-level runs | every bench run on both netlists, random starts | not run on run 13's netlists; 24 of 24 at both levels on run 11's | open |
+| Gate-level runs | every bench run on both netlists, random starts | tile: every run but `sustained` passes on both netlists from every start state (30 of 32 items, run 13, on the bench before its runs were folded), and `sustained` reads the same 3,945; top not run on run 13's netlists | open |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
 | Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass at both levels on run 13's layout; the project's own proofs end undecided | met by sign-off, own proofs open |
 | Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
