@@ -169,14 +169,16 @@ Groups of ``signoff run --only``, each with its own output folder, on
 
 ``wru_tile``: lock, design, placement, parasitics, electrical, slack (setup
 +17.1 ps, hold +4.7 ps), corners, routing, power (137.21 mW), ir, size,
-structure, grid, crossings, equiv, rtl, macros, lvs and drc (96 of 480
-windows) pass. Bench fails on the sustained run alone, and so do the
+structure, grid, crossings, equiv, rtl, macros, lvs, drc (96 of 480
+windows) and the four timing audits (clocks, sdc, constrained, exceptions)
+pass. Bench fails on the sustained run alone, and so do the
 gate-level runs (30 of 32 items pass, on the synthesized and routed netlists,
 with the bench before its runs were folded; the sustained run reads the same
 3,945 there). Coverage and mutants cannot run, since both need every bench
 run to pass.
 
-``wru``: lock, design, structure, equiv, rtl and placement pass. Size fails
+``wru``: lock, design, structure, equiv, rtl, placement, power and grid
+pass. Size fails
 (97,189 cells against 90,000). Bench fails on the sustained run alone.
 
 The own checks on ``build/flow``:
@@ -197,9 +199,14 @@ The own checks on ``build/flow``:
 - ``make check-x`` and ``make check-ir`` pass (drop VDD 0.387%, VSS 0.541%
   in func and mbist, with the check's own cell powers, not sign-off's).
 
-Not ended when this record was written: the tile's timing audits (clocks,
-sdc, constrained, exceptions) and faults check, and the top's groups that
+Not ended when this record was written: the top's groups that
 ``runs/013-signoff.txt`` shows without a verdict. Not run on this layout: the
 whole runs at both levels (so levels, goals and record have no verdict), the
-tile's mbist variant, the top's gate-level runs, coverage, mutants, DRC,
+tile's mbist variant, and the top's gate-level runs, coverage, mutants, DRC,
 routing check, timing audits and mbist variant.
+
+``signoff run --early`` on both placed DEFs ends PARTIAL with lock,
+placement and the four timing audits passed, and ``make equiv`` ends
+undecided at both levels (the tile after about 14 minutes with no relation
+found between the registers, the top when its 1,640 s share runs out), which
+the pending rows excuse.

@@ -21,10 +21,12 @@ violation at either level. Sign-off was run in groups on that layout
 (`runs/013-signoff.txt`), with no whole run at either level.
 At the tile, every layout group passes (placement, parasitics, electrical,
 slack at +17.1 ps setup and +4.7 ps hold, corners, routing, power, ir, size,
-structure, grid, crossings, equiv, rtl, macros, LVS and DRC). Its bench
+structure, grid, crossings, equiv, rtl, macros, LVS, DRC and the four timing
+audits). Its bench
 fails on one run, the gate-level runs on that run alone, and coverage and
 mutants then cannot run. At the top, lock,
-design, structure, equiv, rtl and placement pass, and size and bench fail.
+design, structure, equiv, rtl, placement, power and grid pass, and size
+and bench fail.
 The last whole tile run that ended in **SIGNOFF PASS**
 (`runs/008-signoff-wru_tile.txt`) was on run 8's layout and the RTL before
 these mends.
