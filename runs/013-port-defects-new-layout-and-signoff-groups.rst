@@ -177,8 +177,16 @@ with the bench before its runs were folded; the sustained run reads the same
 3,945 there). Coverage and mutants cannot run, since both need every bench
 run to pass.
 
-``wru``: lock, design, structure, equiv, rtl, placement, power and grid
-pass. Size fails
+``wru``: lock, design, structure, equiv, rtl, placement, power, grid,
+crossings, electrical, parasitics and corners pass. Slack passes 52 of 54
+items and fails setup in func and mbist at the slow corner:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.084724 ns (at least 0), spill_wready to
+     u_spill_port.wdata[69]$_DFFE_PP_/D; 686 of 66843 endpoints miss, by 34.65 ns in all
+
+Run 11's layout read -68.2 ps on 1,895 ends. Size fails
 (97,189 cells against 90,000). Bench fails on the sustained run alone.
 
 The own checks on ``build/flow``:

@@ -8,7 +8,7 @@ two engines and 16 SRAM macros (12 engines and 96 macros in all), with memory
 BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 `doc/interface.rst`.
 
-![The tile after routing (run 6): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
+![The tile after routing (run 13, drawn by `make pictures`): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
 **Status: neither level is signed off on the current RTL.** Run 13
 (`runs/013-port-defects-new-layout-and-signoff-groups.rst`) mended four
@@ -25,8 +25,10 @@ structure, grid, crossings, equiv, rtl, macros, LVS, DRC and the four timing
 audits). Its bench
 fails on one run, the gate-level runs on that run alone, and coverage and
 mutants then cannot run. At the top, lock,
-design, structure, equiv, rtl, placement, power and grid pass, and size
-and bench fail.
+design, structure, equiv, rtl, placement, power, grid, crossings,
+electrical, parasitics and corners pass, size and bench fail, and slack
+fails on setup alone (-84.7 ps in func and mbist at the slow corner, 686
+ends).
 The last whole tile run that ended in **SIGNOFF PASS**
 (`runs/008-signoff-wru_tile.txt`) was on run 8's layout and the RTL before
 these mends.
@@ -51,7 +53,8 @@ on run 13's layout with its own cell powers (VDD 0.724%, VSS 0.759% on run
 
 Figures are from run 13's layout (`build/flow`, built from commit ed0d586,
 whose RTL and flow files later commits leave unchanged), its sign-off groups
-and own checks, read at commit 610f122, unless a row names another run.
+and own checks, recorded in commits 610f122 to 6b804e6, unless a row names
+another run.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The RTL
@@ -63,9 +66,9 @@ and in run 13's four mends. The outlines are unchanged.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +12.43 ps in the flow, +17.1 ps in sign-off; top -95.37 ps in the flow (TNS -42.5 ns) | tile met, top open |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +12.43 ps in the flow, +17.1 ps in sign-off; top -95.37 ps in the flow (TNS -42.5 ns), -84.7 ps in sign-off (686 ends) | tile met, top open |
 | Hold after extraction, fast corner | slack at least 0 | tile +5.97 ps in the flow, +4.7 ps in sign-off; top +10.24 ps in the flow | met |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (run 13); top: not run on run 13's layout (run 11's layout: func and mbist setup -68.2 ps at the slow corner, every other mode and corner met) | tile met, top open |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (run 13); top: 52 of 54, func and mbist setup -84.7 ps at the slow corner (686 ends), every other mode and corner met (run 13) | tile met, top open |
 | Router violations | none | 0 at both levels in the router; tile 0 in sign-off's routing check; the top's routing check not run on run 13's layout (run 11's strips listed 679 router markers) | tile met, top open |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | `sustained`: 1,024-row groups among one-row groups 4,000, 512-row groups among one-row groups 3,945, sizes 1 to 1,024 4,000; `workload` 4,000 (3,909 at seed 11); one-row and eight-row groups 4,000 (`short`) | open |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,581 (one session of 16 a tile), 10,257 (four sessions of four, run 7) | met (simulation) |
@@ -99,8 +102,8 @@ one failure that it excuses. In short:
   neither coverage nor mutants at either level.
 - Top size: 97,189 cells against 90,000, after the distributor's engine
   choice for the open group (rank counts and a proposal search).
-- Top setup: -95.37 ps in the flow on run 13's layout, from `spill_wready`
-  into `u_spill_port.wdata`. The worst paths run from the spill and row
+- Top setup: -95.37 ps in the flow and -84.7 ps in sign-off (686 ends) on
+  run 13's layout, from `spill_wready` into `u_spill_port.wdata`. The worst paths run from the spill and row
   input ports, whose budgets count from the registers' mean clock arrival
   with no reconvergence credit. Run 12's flow changes (a test clock
   multiplexer with the clock on one pin, a hold trim fix, late launch
