@@ -178,7 +178,7 @@ with the bench before its runs were folded; the sustained run reads the same
 run to pass.
 
 ``wru``: lock, design, structure, equiv, rtl, placement, power, grid,
-crossings, electrical, parasitics and corners pass. Slack passes 52 of 54
+crossings, electrical, parasitics, corners and lvs pass. Slack passes 52 of 54
 items and fails setup in func and mbist at the slow corner:
 
 .. code-block:: text
@@ -207,8 +207,7 @@ The own checks on ``build/flow``:
 - ``make check-x`` and ``make check-ir`` pass (drop VDD 0.387%, VSS 0.541%
   in func and mbist, with the check's own cell powers, not sign-off's).
 
-Not ended when this record was written: the top's groups that
-``runs/013-signoff.txt`` shows without a verdict. Not run on this layout: the
+Not ended when this record was written: the top's ir and macros groups. Not run on this layout: the
 whole runs at both levels (so levels, goals and record have no verdict), the
 tile's mbist variant, and the top's gate-level runs, coverage, mutants, DRC,
 routing check, timing audits and mbist variant.

@@ -26,7 +26,7 @@ audits). Its bench
 fails on one run, the gate-level runs on that run alone, and coverage and
 mutants then cannot run. At the top, lock,
 design, structure, equiv, rtl, placement, power, grid, crossings,
-electrical, parasitics and corners pass, size and bench fail, and slack
+electrical, parasitics, corners and LVS pass, size and bench fail, and slack
 fails on setup alone (-84.7 ps in func and mbist at the slow corner, 686
 ends).
 The last whole tile run that ended in **SIGNOFF PASS**
