@@ -87,6 +87,13 @@ stand behind ``wru_sram_256x128`` (``fakeram_256x128``, 16.72 x 84.0 um) and
 ``wru_sram_256x32`` (``fakeram7_256x32``, 8.36 x 42.0 um), and clock gates
 behind ``wru_clock_gate`` (the kit's ICG cell).
 
+Wide registers that hold their value between loads sit behind clock gates
+instead of load multiplexers. At the top these are the merger's lane buffers,
+the spill port's beat buffers, the distributor's two input slots, and the data
+registers of the result and W channels. The gates for the two port registers
+take ``res_ready`` and ``spill_wready`` as enables, so each of those inputs
+drives one gate and not 768 or 256 register enables.
+
 Data flow
 ---------
 

@@ -237,6 +237,7 @@ module wru
   wru_distributor u_distributor (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .row_valid            (row_valid),
     .row_ready            (row_ready),
     .row_mask             (row_mask),
@@ -284,6 +285,7 @@ module wru
   wru_merger u_merger (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .merge_valid      (merge_valid),
     .merge_data       (merge_data),
     .merge_credit     (merge_credit),
@@ -320,6 +322,7 @@ module wru
     .clk            (core_clk),
     .rst_n          (rst_n),
     .aresetn        (spill_aresetn),
+    .scan_en        (scan_en),
     .draining       (spill_draining),
     .idle           (spill_idle),
     .response_error (spill_response_error),

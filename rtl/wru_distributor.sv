@@ -3,6 +3,7 @@ module wru_distributor
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // row input
   input  logic                              row_valid,
@@ -128,12 +129,22 @@ module wru_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (!slot_full[i]) begin
-        slot_beat[i] <= row_beat;
-      end
+  for (genvar i = 0; i < 2; i++) begin : slot
+    logic slot_clk;
+
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~slot_full[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_beat[i] <= row_beat;
     end
+  end
+
+  always_ff @(posedge clk) begin
     main_control <= slot_full[read_slot_next] ? slot_beat[read_slot_next][CONTROL_W-1:0] : row_beat[CONTROL_W-1:0];
   end
 

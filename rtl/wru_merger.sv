@@ -3,6 +3,7 @@ module wru_merger
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // tile result lanes
   input  logic [TILES-1:0]              merge_valid,
@@ -37,10 +38,19 @@ module wru_merger
   logic [SLOT_W:0]     occupancy [TILES];
   tile_set_t           pop;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      if (merge_valid[t]) begin
-        slot[t][write_pointer[t]] <= merge_data[RESULT_W*t +: RESULT_W];
+  for (genvar t = 0; t < TILES; t++) begin : lane_buffer
+    for (genvar i = 0; i < MERGE_CREDITS; i++) begin : entry
+      logic entry_clk;
+
+      wru_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((merge_valid[t] & (write_pointer[t] == SLOT_W'(i))) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        slot[t][i] <= merge_data[RESULT_W*t +: RESULT_W];
       end
     end
   end
@@ -178,10 +188,22 @@ module wru_merger
     end
   end
 
+  // the output data load through a clock gate, so res_ready drives a gate
+  // enable and not an enable on every data register
+  logic port_clk;
+
+  wru_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (main_free | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    res_data <= skid_valid ? skid_beat[BEAT_W-1:LANES] : beat_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      res_data <= skid_valid ? skid_beat[BEAT_W-1:LANES] : beat_data;
-    end
     if (push && !main_free) begin
       skid_beat <= {beat_data, beat_mask};
     end

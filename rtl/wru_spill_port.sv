@@ -4,6 +4,7 @@ module wru_spill_port
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              aresetn,
+  input  logic                              scan_en,
   output logic                              draining,
   output logic                              idle,
   output logic                              response_error,
@@ -84,13 +85,22 @@ module wru_spill_port
   logic [SLOT_W:0]         occupancy [TILES];
   tile_set_t               pop;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      if (up_valid[t]) begin
-        slot_kind[t][write_pointer[t]] <= up_kind[2*t +: 2];
-        slot_engine[t][write_pointer[t]] <= up_engine[ENGINE_W*t +: ENGINE_W];
-        slot_len[t][write_pointer[t]] <= up_len[SPILL_LEN_W*t +: SPILL_LEN_W];
-        slot_payload[t][write_pointer[t]] <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
+  for (genvar t = 0; t < TILES; t++) begin : tile_buffer
+    for (genvar i = 0; i < SLOTS; i++) begin : entry
+      logic entry_clk;
+
+      wru_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((up_valid[t] & (write_pointer[t] == SLOT_W'(i))) | buffers_clear),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        slot_kind[t][i] <= up_kind[2*t +: 2];
+        slot_engine[t][i] <= up_engine[ENGINE_W*t +: ENGINE_W];
+        slot_len[t][i] <= up_len[SPILL_LEN_W*t +: SPILL_LEN_W];
+        slot_payload[t][i] <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
       end
     end
   end
@@ -258,7 +268,8 @@ module wru_spill_port
 
   // W skid register
   // The strobes are all ones or all zeros, so one register drives every
-  // wstrb pin, which keeps wready's load down.
+  // wstrb pin, which keeps wready's load down. The data registers load
+  // through clock gates, so wready drives a gate enable and not 256 enables.
   logic                    w_strobe;
   logic                    w_held;
   logic [SPILL_DATA_W-1:0] w_held_data;
@@ -319,15 +330,31 @@ module wru_spill_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_take) begin
-      wdata <= w_held ? w_held_data : w_next_data;
-    end
-    if (!w_held) begin
-      w_held_data <= w_next_data;
-      w_held_strobe <= address_allowed;
-      w_held_last <= w_last;
-    end
+  logic w_port_clk;
+  logic w_skid_clk;
+
+  wru_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (w_take | ~channel_rst_n),
+    .test_enable (scan_en),
+    .gclk        (w_port_clk)
+  );
+
+  wru_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~w_held | ~channel_rst_n),
+    .test_enable (scan_en),
+    .gclk        (w_skid_clk)
+  );
+
+  always_ff @(posedge w_port_clk) begin
+    wdata <= w_held ? w_held_data : w_next_data;
+  end
+
+  always_ff @(posedge w_skid_clk) begin
+    w_held_data <= w_next_data;
+    w_held_strobe <= address_allowed;
+    w_held_last <= w_last;
   end
 
   assign wstrb = {(SPILL_DATA_W/8){w_strobe}};

@@ -21,6 +21,8 @@ for bench in wru_distributor_tb wru_registers_tb; do
   cat > "$build/$bench.f" <<LIST
 --timescale 1ns/1ps
 rtl/wru_pkg.sv
+models/ICGx1_ASAP7_75t_R.sv
+rtl/wru_clock_gate.sv
 rtl/$module.sv
 tb/unit/$bench.sv
 LIST

@@ -44,6 +44,7 @@ module wru_distributor_tb;
   wru_distributor dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .row_valid            (row_valid),
     .row_ready            (row_ready),
     .row_mask             (row_mask),
