@@ -88,11 +88,14 @@ stand behind ``wru_sram_256x128`` (``fakeram_256x128``, 16.72 x 84.0 um) and
 behind ``wru_clock_gate`` (the kit's ICG cell).
 
 Wide registers that hold their value between loads sit behind clock gates
-instead of load multiplexers. At the top these are the merger's lane buffers,
-the spill port's beat buffers, the distributor's two input slots, and the data
-registers of the result and W channels. The gates for the two port registers
-take ``res_ready`` and ``spill_wready`` as enables, so each of those inputs
-drives one gate and not 768 or 256 register enables.
+instead of load multiplexers. At the top these are the spill port's beat
+buffers, the distributor's two input slots, and the data registers of the
+result and W channels. The gates for the two port registers take
+``res_ready`` and ``spill_wready`` as enables, so each of those inputs drives
+one gate and not 768 or 256 register enables. The merger's lane buffers stay
+on load multiplexers: behind 36 gates they moved the top's mean clock
+arrival at the slow corner from about 0.83 to 0.99 ns, some 60 ps further
+behind the registers at its ports, whose budgets count from that mean.
 
 Data flow
 ---------

@@ -38,19 +38,10 @@ module wru_merger
   logic [SLOT_W:0]     occupancy [TILES];
   tile_set_t           pop;
 
-  for (genvar t = 0; t < TILES; t++) begin : lane_buffer
-    for (genvar i = 0; i < MERGE_CREDITS; i++) begin : entry
-      logic entry_clk;
-
-      wru_clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((merge_valid[t] & (write_pointer[t] == SLOT_W'(i))) | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        slot[t][i] <= merge_data[RESULT_W*t +: RESULT_W];
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (merge_valid[t]) begin
+        slot[t][write_pointer[t]] <= merge_data[RESULT_W*t +: RESULT_W];
       end
     end
   end
