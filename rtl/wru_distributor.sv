@@ -139,9 +139,13 @@ module wru_distributor
       .gclk        (slot_clk)
     );
 
+    logic [BEAT_W-1:0] beat;
+
     always_ff @(posedge slot_clk) begin
-      slot_beat[i] <= row_beat;
+      beat <= row_beat;
     end
+
+    assign slot_beat[i] = beat;
   end
 
   always_ff @(posedge clk) begin

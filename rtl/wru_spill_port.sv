@@ -96,12 +96,22 @@ module wru_spill_port
         .gclk        (entry_clk)
       );
 
+      logic [1:0]              kind;
+      logic [ENGINE_W-1:0]     engine;
+      logic [SPILL_LEN_W-1:0]  len;
+      logic [SPILL_DATA_W-1:0] payload;
+
       always_ff @(posedge entry_clk) begin
-        slot_kind[t][i] <= up_kind[2*t +: 2];
-        slot_engine[t][i] <= up_engine[ENGINE_W*t +: ENGINE_W];
-        slot_len[t][i] <= up_len[SPILL_LEN_W*t +: SPILL_LEN_W];
-        slot_payload[t][i] <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
+        kind <= up_kind[2*t +: 2];
+        engine <= up_engine[ENGINE_W*t +: ENGINE_W];
+        len <= up_len[SPILL_LEN_W*t +: SPILL_LEN_W];
+        payload <= up_data[SPILL_DATA_W*t +: SPILL_DATA_W];
       end
+
+      assign slot_kind[t][i] = kind;
+      assign slot_engine[t][i] = engine;
+      assign slot_len[t][i] = len;
+      assign slot_payload[t][i] = payload;
     end
   end
 
