@@ -291,3 +291,33 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 304,738 (with tiles)
      - 013-port-defects-new-layout-and-signoff-groups
+   * - 14 (trial, every holding register gated)
+     - ``wru``
+     - GDS
+     - -121.8
+     - -72.3
+     - -7.6
+     -
+     - 0
+     -
+     - 014-top-clock-gates-and-input-rate
+   * - 14 (trial, merger ungated, 6 threads)
+     - ``wru``
+     - GDS
+     - -76.2
+     - -11.7
+     - +5.7
+     - 1,927
+     - 0
+     - 306,869 (with tiles)
+     - 014-top-clock-gates-and-input-rate
+   * - 14 (top clock gates; tile of run 13)
+     - ``wru``
+     - GDS
+     - -118.4
+     - -51.6
+     - +4.1
+     - 1,759
+     - 0
+     - 305,898 (with tiles)
+     - 014-top-clock-gates-and-input-rate
