@@ -125,7 +125,9 @@ tile, 8 for the top). The tile's stages, whose inputs did not change, were
 taken from run 13's build; the top ran from synthesis to GDS in about 19
 minutes. Top flow figures: setup -118.40 ps (TNS -51.6 ns), hold +4.07 ps,
 global route overflow on 1,759 edges with none short of tracks, no router
-violation, 305,898 um2 with the tiles.
+violation, 305,898 um2 with the tiles. The clock tree stage's hold repair
+stopped at its buffer limit after 30,484 buffers (run 13: 14,243), as it did
+in both trials; the later stages take the hold to +4.07 ps.
 
 Own checks
 ----------
