@@ -162,9 +162,12 @@ setup +17.1 ps, hold +4.7 ps), power, ir, routing and DRC pass. Bench is
 OPEN on the sustained run alone, and so are the gate-level runs (14 of 16
 items, the sustained run on the synthesized and routed netlists). Coverage
 and mutants are OPEN on their run item, since both need every bench run to
-pass. The four timing audits (clocks, sdc, constrained, exceptions), which
-passed on this layout in run 13, had not ended when this record was written,
-so the run reached neither levels, goals, faults nor its record row.
+pass, and so do the four timing audits (clocks, sdc, constrained,
+exceptions). Levels, goals and faults do not apply to the tile. The run
+ended in SIGNOFF OPEN (23 groups passed; open: bench, coverage, mutants and
+gatesim, each on the listed sustained items) after 2 h 58 min, and wrote
+its figures to ``runs/signoff.csv`` (setup +17.1 ps, hold +4.7 ps, power
+137.97 mW, 97,752 synthesized cells in sign-off's own synthesis).
 
 ``wru`` ran in groups on run 14's layout. A first run on the trial layout
 with gated entries in arrays ended the RTL check in an error:

@@ -17,13 +17,11 @@ holding registers behind clock gates, which brought the top's synthesis from
 `make flow` on run 13's tile. Flow figures: top setup -118.40 ps (TNS
 -51.6 ns) and hold +4.07 ps, no router violation; the tile's are run 13's
 (setup +12.43 ps, hold +5.97 ps). A whole sign-off run of the tile and
-group runs at the top were made (`runs/014-signoff.txt`). At the tile, every group
-that ended passes (lock, placement, design, size, structure, grid,
-crossings, LVS, equiv, macros, rtl, electrical, parasitics, corners, slack
-at +17.1 ps setup and +4.7 ps hold, power, ir, routing and DRC), except that
-bench and the gate-level runs are OPEN on the sustained run and coverage and
-mutants are OPEN because that run fails; the timing audits had not ended
-when the figures were recorded.
+group runs at the top were made (`runs/014-signoff.txt`). The tile's whole run ended in
+SIGNOFF OPEN: 23 groups pass (slack at +17.1 ps setup and +4.7 ps hold,
+routing, DRC, LVS and the timing audits among them), bench and the
+gate-level runs are OPEN on the sustained run, and coverage and mutants are
+OPEN because that run fails.
 At the top, lock, design, size, structure,
 equiv, rtl, crossings, placement, parasitics, electrical and corners pass,
 bench is OPEN on the sustained run, and slack is OPEN on setup in func and
