@@ -85,7 +85,7 @@ are unchanged.
 | Tile utilization | 62% | 62% at floorplan, 71% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func func passes in sign-off (run 14, whole run); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.425%, VSS 0.516% with its own cell powers (run 14); top in sign-off not run on run 14's layout (run 11: VDD 1.61%, VSS 1.71% at the tile instances, a `tool:` row) | tile met, top met in the own check and open in sign-off |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in sign-off (run 14, whole run); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.425%, VSS 0.516% with its own cell powers (run 14); top in sign-off not run on run 14's layout (run 11: VDD 1.61%, VSS 1.71% at the tile instances, a `tool:` row) | tile met, top met in the own check and open in sign-off |
 | Coverage, lines and branches | 90% at each level | not run on run 14's RTL: sign-off runs coverage only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run; it passed at both levels on run 11's RTL) | open |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | not run on run 14's RTL, since sign-off runs mutants only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run); tile 27 of 30 (run 8); top 25 of 30 (run 10) on the RTL before run 13 | open |
 | Gate-level runs | every bench run on both netlists, random starts | tile: every run but `sustained` passes on both netlists from every start state (14 of 16 items, run 14, whole run), and `sustained` reads the same 3,945; top not run on run 14's netlists | open |
