@@ -79,6 +79,9 @@ wru_HOLD_PADDING = 0
 # hold margin of the top's ECO rounds (ps): the flow's extraction read a spine
 # path's hold 7.8 ps better than sign-off did (run 10)
 wru_ECO_HOLD_MARGIN = 10
+# shift constraints and port hold margin of the top's ECO rounds
+wru_SHIFT_SDC = constraints/wru_shift.sdc
+wru_ECO_FILES = $(wru_SHIFT_SDC) flow/wru_port_hold.tcl
 wru_BLACKBOX = wru_tile
 wru_BLOCK_LEFS = $(BUILD)/wru_tile/wru_tile.lef
 wru_BLOCK_LIBS = $(BUILD)/wru_tile/wru_tile_ss.lib
@@ -98,6 +101,8 @@ routed_env = TWO_CORNERS=1 FAST_LIBS="$(FAST_LIBS)" BLOCK_FAST_LIBS="$($(1)_BLOC
 # a level that sets no HOLD_PADDING keeps the tool's default
 hold_padding = $(if $($(1)_HOLD_PADDING), HOLD_PADDING=$($(1)_HOLD_PADDING))
 eco_hold = $(call hold_padding,$(1))$(if $($(1)_ECO_HOLD_MARGIN), HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN))
+# a level that names shift constraints has its ECO rounds repair hold in shift too
+eco_modes = $(if $($(1)_SHIFT_SDC), SHIFT_SDC=$($(1)_SHIFT_SDC))
 routed_inputs = flow/routing.mk constraints/$(1).sdc flow/load.tcl flow/timing.tcl flow/report_cells.tcl
 
 run_stage = $(stage_env) $(call pnr_cmd,flow/$(4).tcl) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -153,12 +158,12 @@ $(BUILD)/$(1)/7_routed.odb: $(BUILD)/$(1)/7_routed.hash
 
 # the ECO stage repairs the last misses on the routed database; a level
 # with no ECO rounds passes the routed database through unchanged
-$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/$($(1)_ECO_INPUT).odb $(routed_inputs) flow/eco.tcl FORCE
-	$$(call stamp,$(call stage_env,$(1)) $(routed_env) $($(1)_ECO_ROUNDS) $(ECO_SETUP_MARGIN)$(call eco_hold,$(1)))
+$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/$($(1)_ECO_INPUT).odb $(routed_inputs) flow/eco.tcl $($(1)_ECO_FILES) FORCE
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env) $($(1)_ECO_ROUNDS) $(ECO_SETUP_MARGIN)$(call eco_hold,$(1))$(call eco_modes,$(1)))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash
 	if [ "$($(1)_ECO_ROUNDS)" -gt 0 ]; then \
-	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env)$(call eco_hold,$(1)) $$(call run_stage,$(1),7_eco,$($(1)_ECO_INPUT),eco); \
+	  ECO_ROUNDS=$($(1)_ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(routed_env)$(call eco_hold,$(1))$(call eco_modes,$(1)) $$(call run_stage,$(1),7_eco,$($(1)_ECO_INPUT),eco); \
 	else \
 	  cp $(BUILD)/$(1)/7_routed.odb $$@ && cp $(BUILD)/$(1)/7_routed.def $(BUILD)/$(1)/7_eco.def \
 	    && cp $(BUILD)/$(1)/7_routed.drc.rpt $(BUILD)/$(1)/7_eco.drc.rpt \

@@ -11,6 +11,28 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/timing.tcl
 set_propagated_clock [all_clocks]
 set reports $::env(STAGE_OUT)
+
+# shift mode
+# Where a level names its shift constraints, hold is repaired in shift mode
+# too, at both corners. At the top, test_clk's port budgets count from the
+# mean arrival over both trees, and the register port's flops on the later
+# reg_clk tree missed hold there (run 14: csr_arvalid to
+# u_registers.csr_rresp[0], -6.4 ps in sign-off), which no stage saw.
+if {[info exists ::env(SHIFT_SDC)]} {
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  define_scene ss_shift -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)]
+  define_scene ff_shift -mode shift -liberty [concat $::env(FAST_LIBS) $::env(BLOCK_FAST_LIBS)]
+  # read again once the mode has scenes, since the port budgets follow its tree
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+set port_hold $::env(FLOW_DIR)/$::env(LEVEL)_port_hold.tcl
+if {[file exists $port_hold]} {
+  source $port_hold
+}
 set margin $::env(ECO_SETUP_MARGIN)
 
 source $::env(PNR_HOOKS)
