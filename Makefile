@@ -79,6 +79,8 @@ wru_HOLD_PADDING = 0
 # hold margin of the top's ECO rounds (ps): the flow's extraction read a spine
 # path's hold 7.8 ps better than sign-off did (run 10)
 wru_ECO_HOLD_MARGIN = 10
+# the top's clock tree in SLVT buffers and inverters
+wru_CLOCK_TREE_CELLS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13,$(size)_ASAP7_75t_SL)
 # shift constraints and port hold margin of the top's ECO rounds
 wru_SHIFT_SDC = constraints/wru_shift.sdc
 wru_ECO_FILES = $(wru_SHIFT_SDC) flow/wru_port_hold.tcl
@@ -101,6 +103,8 @@ routed_env = TWO_CORNERS=1 FAST_LIBS="$(FAST_LIBS)" BLOCK_FAST_LIBS="$($(1)_BLOC
 # a level that sets no HOLD_PADDING keeps the tool's default
 hold_padding = $(if $($(1)_HOLD_PADDING), HOLD_PADDING=$($(1)_HOLD_PADDING))
 eco_hold = $(call hold_padding,$(1))$(if $($(1)_ECO_HOLD_MARGIN), HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN))
+# a level that names its clock tree cells
+tree_cells = $(if $($(1)_CLOCK_TREE_CELLS), CLOCK_TREE_CELLS="$($(1)_CLOCK_TREE_CELLS)")
 # a level that names shift constraints has its ECO rounds repair hold in shift too
 eco_modes = $(if $($(1)_SHIFT_SDC), SHIFT_SDC=$($(1)_SHIFT_SDC))
 routed_inputs = flow/routing.mk constraints/$(1).sdc flow/load.tcl flow/timing.tcl flow/report_cells.tcl
@@ -139,10 +143,10 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/4_placed.odb
 	cp $(BUILD)/$(1)/4_placed.def $$@
 
 $(BUILD)/$(1)/5_cts.hash: $(BUILD)/$(1)/4_placed.odb $(routed_inputs) flow/cts.tcl flow/report_clock.tcl $($(1)_BLOCK_FAST_LIBS) FORCE
-	$$(call stamp,$(call stage_env,$(1)) $(routed_env))
+	$$(call stamp,$(call stage_env,$(1)) $(routed_env)$(call tree_cells,$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.hash
-	$(routed_env) $$(call run_stage,$(1),5_cts,4_placed,cts)
+	$(routed_env)$(call tree_cells,$(1)) $$(call run_stage,$(1),5_cts,4_placed,cts)
 
 $(BUILD)/$(1)/6_global_route.hash: $(BUILD)/$(1)/5_cts.odb $(routed_inputs) flow/global_route.tcl FORCE
 	$$(call stamp,$(call stage_env,$(1)) $(routed_env))

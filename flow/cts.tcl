@@ -24,9 +24,16 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
 
 # register tree
+# A level may name the tree's cells. Left to choose, the tree builder took
+# LVT buffers at the top in one run and SLVT in another, and the LVT tree ended
+# 126 ps later, which port budgets pay for with the derate of the whole tree.
+set tree_cells {}
+if {[info exists ::env(CLOCK_TREE_CELLS)]} {
+  set tree_cells [list -buf_list $::env(CLOCK_TREE_CELLS)]
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}$tree_cells
 set_propagated_clock [all_clocks]
 
 # Port delays count from the registers' mean clock arrival, which exists only
