@@ -71,7 +71,7 @@ wru_ECO_ROUNDS = 4
 # the top's ECO rounds start from the stage that takes spare hold buffers off
 # (ps of fast-corner hold slack that every path through a removed buffer keeps)
 wru_ECO_INPUT = 7_trim
-HOLD_TRIM_FLOOR = 15
+HOLD_TRIM_FLOOR = 8
 HOLD_TRIM_ROUNDS = 2
 # the top's routed and ECO repairs mend hold misses only, with no padding of
 # ends that meet the margin (run 10)
