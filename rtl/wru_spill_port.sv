@@ -213,29 +213,34 @@ module wru_spill_port
 
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
-      awvalid <= 1'b0;
-      arvalid <= 1'b0;
-      aw_busy <= 1'b0;
-      ar_busy <= 1'b0;
       aw_turn <= '0;
       ar_turn <= '0;
     end else begin
       if (aw_issue) begin
-        awvalid <= 1'b1;
-        aw_busy <= 1'b1;
         aw_turn <= (aw_tile == tile_index_t'(TILES - 1)) ? '0 : aw_tile + tile_index_t'(1);
-      end else if (awready) begin
-        awvalid <= 1'b0;
-        aw_busy <= 1'b0;
       end
       if (ar_issue) begin
-        arvalid <= 1'b1;
-        ar_busy <= 1'b1;
         ar_turn <= (ar_tile == tile_index_t'(TILES - 1)) ? '0 : ar_tile + tile_index_t'(1);
-      end else if (arready) begin
-        arvalid <= 1'b0;
-        ar_busy <= 1'b0;
       end
+    end
+  end
+
+  // The ready of each address channel only selects between two outcomes
+  // prepared from registers, because it arrives late through hold buffers.
+  always_ff @(posedge clk) begin
+    if (awready) begin
+      awvalid <= channel_rst_n & aw_issue;
+      aw_busy <= channel_rst_n & aw_issue;
+    end else begin
+      awvalid <= channel_rst_n & (aw_issue | awvalid);
+      aw_busy <= channel_rst_n & (aw_issue | aw_busy);
+    end
+    if (arready) begin
+      arvalid <= channel_rst_n & ar_issue;
+      ar_busy <= channel_rst_n & ar_issue;
+    end else begin
+      arvalid <= channel_rst_n & (ar_issue | arvalid);
+      ar_busy <= channel_rst_n & (ar_issue | ar_busy);
     end
   end
 
@@ -270,11 +275,80 @@ module wru_spill_port
   logic [SPILL_LEN_W-1:0] beat_count;
   logic                   w_issue;
   logic                   w_last;
-  tile_index_t            w_tile;
 
   assign order_full = order_count == WRITE_COUNT_W'(WRITES_MAX);
-  assign w_tile = order_tile[order_read];
-  assign w_last = beat_count == order_len[order_read];
+
+  // W head select
+  // The tile and entry at the head of the write order are held one-hot in
+  // registers computed a cycle ahead, so no lookup stands in front of the
+  // data multiplexer. The entry select has a copy for each quarter of the
+  // data, and the core reset enters through its own copies at the output.
+  localparam int ENTRIES = TILES * SLOTS;
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_W = SPILL_DATA_W / SELECT_COPIES;
+
+  logic [WRITE_ORDER_W-1:0] order_read_next;
+  tile_index_t              w_tile_next;
+  logic [SPILL_LEN_W-1:0]   w_len_next;
+  logic [SLOT_W-1:0]        read_pointer_next [TILES];
+  logic                     drain_mode_next;
+  logic                     channels_empty;
+  tile_set_t                w_tile_select;
+  logic [SPILL_LEN_W-1:0]   w_len;
+  logic [ENTRIES-1:0]       w_entry_select [SELECT_COPIES];
+  logic [SELECT_COPIES-1:0] w_data_rst_n;
+  logic [SPILL_DATA_W-1:0]  w_head_data;
+
+  assign w_last = beat_count == w_len;
+
+  always_comb begin
+    order_read_next = order_read;
+    if (!channel_rst_n) begin
+      order_read_next = '0;
+    end else if (w_issue && w_last) begin
+      order_read_next = order_read + WRITE_ORDER_W'(1);
+    end
+
+    // an address issued in this cycle may land in the next head
+    w_tile_next = order_tile[order_read_next];
+    w_len_next = order_len[order_read_next];
+    if (aw_issue && order_write == order_read_next) begin
+      w_tile_next = aw_tile;
+      w_len_next = head_len[aw_tile];
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      read_pointer_next[t] = buffers_clear ? '0 : read_pointer[t] + SLOT_W'(pop[t]);
+    end
+    drain_mode_next = ~drain_rst_n | (channel_rst_n & drain_mode & ~channels_empty);
+  end
+
+  always_ff @(posedge clk) begin
+    w_len <= w_len_next;
+    w_data_rst_n <= {SELECT_COPIES{rst_n}};
+    for (int t = 0; t < TILES; t++) begin
+      w_tile_select[t] <= w_tile_next == tile_index_t'(t);
+    end
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          w_entry_select[c][t * SLOTS + i] <= ~drain_mode_next & (w_tile_next == tile_index_t'(t)) & (read_pointer_next[t] == SLOT_W'(i));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    w_head_data = '0;
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          w_head_data[c * COPY_W +: COPY_W] = w_head_data[c * COPY_W +: COPY_W]
+            | ({COPY_W{w_entry_select[c][t * SLOTS + i]}} & slot_payload[t][i][c * COPY_W +: COPY_W]);
+        end
+      end
+    end
+  end
 
   // W skid register
   // The strobes are all ones or all zeros, so one register drives every
@@ -287,13 +361,24 @@ module wru_spill_port
   logic                    w_held_last;
   logic [SPILL_DATA_W-1:0] w_next_data;
   logic                    w_take;
+  logic                    w_fill;
+  logic                    w_strobe_next;
+  logic                    w_last_next;
 
   // while draining, open bursts are finished with empty strobes and no buffer is read
-  assign w_issue = ~w_held & (order_count != '0) & (drain_mode | ~drain_rst_n | head_write_data[w_tile]);
-  assign w_next_data = address_allowed ? head_payload[w_tile] : '0;
+  assign w_issue = ~w_held & (order_count != '0) & (drain_mode | ~drain_rst_n | (|(head_write_data & w_tile_select)));
+
+  always_comb begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      w_next_data[c * COPY_W +: COPY_W] = w_head_data[c * COPY_W +: COPY_W] & {COPY_W{w_data_rst_n[c]}};
+    end
+  end
 
   // wready only loads the port register from the skid or the issue
   assign w_take = ~w_busy | wready;
+  assign w_fill = w_held | w_issue;
+  assign w_strobe_next = w_held ? w_held_strobe : address_allowed;
+  assign w_last_next = w_held ? w_held_last : w_last;
 
   always_ff @(posedge clk) begin
     if (aw_issue) begin
@@ -322,21 +407,20 @@ module wru_spill_port
     end
   end
 
+  // wready selects between the outcomes for a taken and a stalled beat
   always_ff @(posedge clk) begin
-    if (!channel_rst_n) begin
-      wvalid <= 1'b0;
-      w_busy <= 1'b0;
+    if (wready) begin
+      wvalid <= channel_rst_n & w_fill;
+      w_busy <= channel_rst_n & w_fill;
+      w_strobe <= channel_rst_n & w_strobe_next;
+      wlast <= channel_rst_n & w_last_next;
       w_held <= 1'b0;
-      w_strobe <= 1'b0;
-      wlast <= 1'b0;
     end else begin
-      if (w_take) begin
-        wvalid <= w_held | w_issue;
-        w_busy <= w_held | w_issue;
-        w_strobe <= w_held ? w_held_strobe : address_allowed;
-        wlast <= w_held ? w_held_last : w_last;
-      end
-      w_held <= ~w_take & (w_held | w_issue);
+      wvalid <= channel_rst_n & (w_busy ? wvalid : w_fill);
+      w_busy <= channel_rst_n & (w_busy | w_fill);
+      w_strobe <= channel_rst_n & (w_busy ? w_strobe : w_strobe_next);
+      wlast <= channel_rst_n & (w_busy ? wlast : w_last_next);
+      w_held <= channel_rst_n & w_busy & w_fill;
     end
   end
 
@@ -372,7 +456,7 @@ module wru_spill_port
   always_comb begin
     pop = '0;
     for (int t = 0; t < TILES; t++) begin
-      pop[t] = (aw_issue & aw_pick[t]) | (ar_issue & ar_pick[t]) | (w_issue & address_allowed & (w_tile == tile_index_t'(t)));
+      pop[t] = (aw_issue & aw_pick[t]) | (ar_issue & ar_pick[t]) | (w_issue & address_allowed & w_tile_select[t]);
     end
   end
 
@@ -429,14 +513,29 @@ module wru_spill_port
       bready <= 1'b0;
       rready <= 1'b0;
       responses_ready <= 1'b0;
-      writes_outstanding <= '0;
-      reads_outstanding <= '0;
     end else begin
       bready <= 1'b1;
       rready <= 1'b1;
       responses_ready <= 1'b1;
-      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(aw_busy & awready) - WRITE_COUNT_W'(b_taken);
-      reads_outstanding <= reads_outstanding + READ_COUNT_W'(ar_busy & arready) - READ_COUNT_W'(r_taken & r_last);
+    end
+  end
+
+  // An address accepted in the last cycle is added to its counter a cycle
+  // late, so each address ready loads one flop and no adder.
+  logic writes_accepted;
+  logic reads_accepted;
+
+  always_ff @(posedge clk) begin
+    if (!channel_rst_n) begin
+      writes_accepted <= 1'b0;
+      reads_accepted <= 1'b0;
+      writes_outstanding <= '0;
+      reads_outstanding <= '0;
+    end else begin
+      writes_accepted <= aw_busy & awready;
+      reads_accepted <= ar_busy & arready;
+      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(writes_accepted) - WRITE_COUNT_W'(b_taken);
+      reads_outstanding <= reads_outstanding + READ_COUNT_W'(reads_accepted) - READ_COUNT_W'(r_taken & r_last);
     end
   end
 
@@ -489,7 +588,6 @@ module wru_spill_port
   end
 
   // drain on core reset
-  logic channels_empty;
   logic buffers_empty;
 
   always_comb begin
@@ -499,7 +597,8 @@ module wru_spill_port
     end
   end
 
-  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & ~w_held & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
+  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & ~w_held & (order_count == '0)
+    & (writes_outstanding + WRITE_COUNT_W'(writes_accepted) == '0) & (reads_outstanding + READ_COUNT_W'(reads_accepted) == '0);
 
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
