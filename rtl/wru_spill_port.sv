@@ -166,7 +166,7 @@ module wru_spill_port
   logic                     b_delivered;
 
   // address arbitration. The valids have internal copies (the busy flags), so
-  // the port flops drive the pins alone. An address is issued only into an
+  // the port flops drive only the pins. An address is issued only into an
   // empty port register, which keeps awready and arready off the arbitration.
   // A skid register would be faster but could show an address issued before
   // a core reset long after the drain has begun.
@@ -225,24 +225,42 @@ module wru_spill_port
     end
   end
 
-  // The ready of each address channel only selects between two outcomes
-  // prepared from registers, because it arrives late through hold buffers.
+  // Each valid is the OR of a flop set by the issue and a flop that keeps an
+  // address the ready did not take, so each ready only gates the second one.
+  logic aw_issued;
+  logic aw_waiting;
+  logic ar_issued;
+  logic ar_waiting;
+  logic aw_pin_issued;
+  logic aw_pin_waiting;
+  logic ar_pin_issued;
+  logic ar_pin_waiting;
+
   always_ff @(posedge clk) begin
+    aw_issued <= channel_rst_n & aw_issue;
+    aw_pin_issued <= channel_rst_n & aw_issue;
+    ar_issued <= channel_rst_n & ar_issue;
+    ar_pin_issued <= channel_rst_n & ar_issue;
     if (awready) begin
-      awvalid <= channel_rst_n & aw_issue;
-      aw_busy <= channel_rst_n & aw_issue;
+      aw_waiting <= 1'b0;
+      aw_pin_waiting <= 1'b0;
     end else begin
-      awvalid <= channel_rst_n & (aw_issue | awvalid);
-      aw_busy <= channel_rst_n & (aw_issue | aw_busy);
+      aw_waiting <= channel_rst_n & aw_busy;
+      aw_pin_waiting <= channel_rst_n & aw_busy;
     end
     if (arready) begin
-      arvalid <= channel_rst_n & ar_issue;
-      ar_busy <= channel_rst_n & ar_issue;
+      ar_waiting <= 1'b0;
+      ar_pin_waiting <= 1'b0;
     end else begin
-      arvalid <= channel_rst_n & (ar_issue | arvalid);
-      ar_busy <= channel_rst_n & (ar_issue | ar_busy);
+      ar_waiting <= channel_rst_n & ar_busy;
+      ar_pin_waiting <= channel_rst_n & ar_busy;
     end
   end
+
+  assign aw_busy = aw_issued | aw_waiting;
+  assign ar_busy = ar_issued | ar_waiting;
+  assign awvalid = aw_pin_issued | aw_pin_waiting;
+  assign arvalid = ar_pin_issued | ar_pin_waiting;
 
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
@@ -350,20 +368,23 @@ module wru_spill_port
     end
   end
 
-  // W skid register
-  // The strobes are all ones or all zeros, so one register drives every
-  // wstrb pin, which keeps wready's load down. The data registers load
-  // through clock gates, so wready drives a gate enable and not 256 enables.
-  logic                    w_strobe;
+  // W output entries
+  // Two entries hold the port beat and the beat behind it, and w_head
+  // selects the one at the pins, with a copy for each quarter of the data.
+  // An entry is written while it is free, so its clock gate is enabled from
+  // registered state and wready only selects the next value of a few
+  // single-bit flops. The strobes are all ones or all zeros, so one register
+  // in each entry drives every wstrb pin.
+  localparam int W_ENTRIES = 2;
+
   logic                    w_held;
-  logic [SPILL_DATA_W-1:0] w_held_data;
-  logic                    w_held_strobe;
-  logic                    w_held_last;
+  logic [SELECT_COPIES-1:0] w_head;
+  logic [W_ENTRIES-1:0]    w_entry_load;
+  logic [SPILL_DATA_W-1:0] w_entry_data [W_ENTRIES];
+  logic [W_ENTRIES-1:0]    w_entry_strobe;
+  logic [W_ENTRIES-1:0]    w_entry_last;
   logic [SPILL_DATA_W-1:0] w_next_data;
-  logic                    w_take;
   logic                    w_fill;
-  logic                    w_strobe_next;
-  logic                    w_last_next;
 
   // while draining, open bursts are finished with empty strobes and no buffer is read
   assign w_issue = ~w_held & (order_count != '0) & (drain_mode | ~drain_rst_n | (|(head_write_data & w_tile_select)));
@@ -374,11 +395,40 @@ module wru_spill_port
     end
   end
 
-  // wready only loads the port register from the skid or the issue
-  assign w_take = ~w_busy | wready;
   assign w_fill = w_held | w_issue;
-  assign w_strobe_next = w_held ? w_held_strobe : address_allowed;
-  assign w_last_next = w_held ? w_held_last : w_last;
+
+  // the head entry loads while the port is empty, the other while no beat waits
+  for (genvar e = 0; e < W_ENTRIES; e++) begin : w_entry
+    logic entry_clk;
+    logic [SPILL_DATA_W-1:0] data;
+
+    assign w_entry_load[e] = (w_head[0] == 1'(e)) ? ~w_busy : ~w_held;
+
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (w_entry_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= w_next_data;
+    end
+
+    assign w_entry_data[e] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < W_ENTRIES; e++) begin
+      if (!channel_rst_n) begin
+        w_entry_strobe[e] <= 1'b0;
+        w_entry_last[e] <= 1'b0;
+      end else if (w_entry_load[e]) begin
+        w_entry_strobe[e] <= address_allowed;
+        w_entry_last[e] <= w_last;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (aw_issue) begin
@@ -408,50 +458,32 @@ module wru_spill_port
   end
 
   // wready selects between the outcomes for a taken and a stalled beat
+  // While the port is empty both entries load the same beat, so w_head may
+  // return to entry zero. A channel reset while the port is busy moves
+  // w_head to the other entry, as a taken beat would.
   always_ff @(posedge clk) begin
     if (wready) begin
       wvalid <= channel_rst_n & w_fill;
       w_busy <= channel_rst_n & w_fill;
-      w_strobe <= channel_rst_n & w_strobe_next;
-      wlast <= channel_rst_n & w_last_next;
       w_held <= 1'b0;
+      w_head <= {SELECT_COPIES{w_busy}} & ~w_head;
     end else begin
-      wvalid <= channel_rst_n & (w_busy ? wvalid : w_fill);
+      wvalid <= channel_rst_n & (w_busy | w_fill);
       w_busy <= channel_rst_n & (w_busy | w_fill);
-      w_strobe <= channel_rst_n & (w_busy ? w_strobe : w_strobe_next);
-      wlast <= channel_rst_n & (w_busy ? wlast : w_last_next);
       w_held <= channel_rst_n & w_busy & w_fill;
+      w_head <= {SELECT_COPIES{w_busy}} & (w_head ^ {SELECT_COPIES{~channel_rst_n}});
     end
   end
 
-  logic w_port_clk;
-  logic w_skid_clk;
-
-  wru_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (w_take | ~channel_rst_n),
-    .test_enable (scan_en),
-    .gclk        (w_port_clk)
-  );
-
-  wru_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (~w_held | ~channel_rst_n),
-    .test_enable (scan_en),
-    .gclk        (w_skid_clk)
-  );
-
-  always_ff @(posedge w_port_clk) begin
-    wdata <= w_held ? w_held_data : w_next_data;
+  // entry select
+  always_comb begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      wdata[c * COPY_W +: COPY_W] = w_entry_data[w_head[c]][c * COPY_W +: COPY_W];
+    end
+    wlast = w_entry_last[w_head[0]];
   end
 
-  always_ff @(posedge w_skid_clk) begin
-    w_held_data <= w_next_data;
-    w_held_strobe <= address_allowed;
-    w_held_last <= w_last;
-  end
-
-  assign wstrb = {(SPILL_DATA_W/8){w_strobe}};
+  assign wstrb = {(SPILL_DATA_W/8){w_entry_strobe[w_head[0]]}};
 
   always_comb begin
     pop = '0;
