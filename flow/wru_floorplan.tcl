@@ -125,14 +125,15 @@ set port_high [expr {$centre_y + $port_half}]
 set east_port [port_region $block east_port [expr {$width - 100.0}] $width $port_low $port_high]
 set east_edge [port_region $block east_edge [expr {$width - 40.0}] $width $port_low $port_high]
 
-# w_strobe alone drives every wstrb pin, so it stands right at the edge
-set spill_port_registers {aw_busy awvalid awid awaddr awlen ar_busy arvalid arid araddr arlen
-  w_busy wvalid wdata wlast w_held w_held_data w_held_strobe w_held_last
+# the two strobe registers drive every wstrb pin through one multiplexer, so they stand right at the edge
+set spill_port_registers {aw_issued aw_waiting aw_pin_issued aw_pin_waiting awid awaddr awlen
+  ar_issued ar_waiting ar_pin_issued ar_pin_waiting arid araddr arlen writes_accepted reads_accepted
+  w_busy wvalid w_held w_head w_entry w_entry_last
   bready rready responses_ready b_valid b_id b_resp r_valid r_id r_data r_resp r_last
   writes_outstanding reads_outstanding channel_rst_n drain_rst_n}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_spill_port.w_strobe*} $name]} {
+  if {[string match {u_spill_port.w_entry_strobe*} $name]} {
     $east_edge addInst $inst
   } elseif {([regexp {^u_spill_port\.([a-z_]+)} $name -> register] && $register in $spill_port_registers)
       || [regexp {^u_reset_[a-z]+\.stage_q\\?\[0\\?\]} $name]} {
