@@ -457,23 +457,40 @@ module wru_spill_port
     end
   end
 
-  // wready selects between the outcomes for a taken and a stalled beat
-  // While the port is empty both entries load the same beat, so w_head may
-  // return to entry zero. A channel reset while the port is busy moves
-  // w_head to the other entry, as a taken beat would.
+  // wready gates single terms prepared from registers
+  // The valid and w_busy are each the OR of a flop loaded by the fill and a
+  // flop that keeps a beat not taken, and w_head is the XOR of its stalled
+  // value and a flop that flips it on a taken beat. While the port is empty
+  // both entries load the same beat, so w_head may return to entry zero. A
+  // channel reset while the port is busy moves w_head to the other entry, as
+  // a taken beat would.
+  logic                     w_busy_filled;
+  logic                     w_busy_waiting;
+  logic                     w_pin_filled;
+  logic                     w_pin_waiting;
+  logic [SELECT_COPIES-1:0] w_head_base;
+  logic [SELECT_COPIES-1:0] w_head_flip;
+
   always_ff @(posedge clk) begin
+    w_busy_filled <= channel_rst_n & w_fill;
+    w_pin_filled <= channel_rst_n & w_fill;
+    w_head_base <= {SELECT_COPIES{w_busy}} & (w_head ^ {SELECT_COPIES{~channel_rst_n}});
     if (wready) begin
-      wvalid <= channel_rst_n & w_fill;
-      w_busy <= channel_rst_n & w_fill;
+      w_busy_waiting <= 1'b0;
+      w_pin_waiting <= 1'b0;
       w_held <= 1'b0;
-      w_head <= {SELECT_COPIES{w_busy}} & ~w_head;
+      w_head_flip <= {SELECT_COPIES{channel_rst_n & w_busy}};
     end else begin
-      wvalid <= channel_rst_n & (w_busy | w_fill);
-      w_busy <= channel_rst_n & (w_busy | w_fill);
+      w_busy_waiting <= channel_rst_n & w_busy;
+      w_pin_waiting <= channel_rst_n & w_busy;
       w_held <= channel_rst_n & w_busy & w_fill;
-      w_head <= {SELECT_COPIES{w_busy}} & (w_head ^ {SELECT_COPIES{~channel_rst_n}});
+      w_head_flip <= '0;
     end
   end
+
+  assign w_busy = w_busy_filled | w_busy_waiting;
+  assign wvalid = w_pin_filled | w_pin_waiting;
+  assign w_head = w_head_base ^ w_head_flip;
 
   // entry select
   always_comb begin
