@@ -128,7 +128,7 @@ set east_edge [port_region $block east_edge [expr {$width - 40.0}] $width $port_
 # the two strobe registers drive every wstrb pin through one multiplexer, so they stand right at the edge
 set spill_port_registers {aw_issued aw_waiting aw_pin_issued aw_pin_waiting awid awaddr awlen
   ar_issued ar_waiting ar_pin_issued ar_pin_waiting arid araddr arlen writes_accepted reads_accepted
-  w_busy wvalid w_held w_head w_entry w_entry_last
+  w_busy_filled w_busy_waiting w_pin_filled w_pin_waiting w_held w_head_base w_head_flip w_entry w_entry_last
   bready rready responses_ready b_valid b_id b_resp r_valid r_id r_data r_resp r_last
   writes_outstanding reads_outstanding channel_rst_n drain_rst_n}
 foreach inst [$block getInsts] {
