@@ -22,20 +22,34 @@ module wru_merger
 );
 
   localparam int SLOT_W = $clog2(MERGE_CREDITS);
-  localparam int ORDER_W = 2 * TILES;
   localparam int BEAT_W = LANES + LANES * RESULT_W;
 
   typedef logic [TILES-1:0] tile_set_t;
+  typedef logic [MERGE_CREDITS-1:0] slot_set_t;
 
   function automatic logic [SLOT_W-1:0] next_slot(logic [SLOT_W-1:0] index);
     return (index == SLOT_W'(MERGE_CREDITS - 1)) ? '0 : index + SLOT_W'(1);
   endfunction
 
+  function automatic tile_set_t order_ahead(tile_set_t turn_select, int tile);
+    order_ahead = '0;
+    for (int first = 0; first < TILES; first++) begin
+      for (int other = 0; other < TILES; other++) begin
+        if (turn_select[first] && (other - first + TILES) % TILES < (tile - first + TILES) % TILES) begin
+          order_ahead[other] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // lane buffers
   logic [RESULT_W-1:0] slot [TILES][MERGE_CREDITS];
   logic [SLOT_W-1:0]   write_pointer [TILES];
-  logic [SLOT_W-1:0]   read_pointer [TILES];
+  slot_set_t           read_select [TILES];
   logic [SLOT_W:0]     occupancy [TILES];
+  logic [SLOT_W:0]     occupancy_next [TILES];
+  tile_set_t           held;
+  tile_set_t           bypass;
   tile_set_t           pop;
 
   always_ff @(posedge clk) begin
@@ -46,22 +60,34 @@ module wru_merger
     end
   end
 
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      occupancy_next[t] = occupancy[t] + (SLOT_W+1)'(merge_valid[t]) - (SLOT_W+1)'(pop[t]);
+    end
+  end
+
+  // held and bypass are occupancy != 0 and == 0, registered so that the
+  // lane logic and the head multiplexers start from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TILES; t++) begin
         write_pointer[t] <= '0;
-        read_pointer[t] <= '0;
+        read_select[t] <= slot_set_t'(1);
         occupancy[t] <= '0;
       end
+      held <= '0;
+      bypass <= '1;
     end else begin
       for (int t = 0; t < TILES; t++) begin
         if (merge_valid[t]) begin
           write_pointer[t] <= next_slot(write_pointer[t]);
         end
         if (pop[t]) begin
-          read_pointer[t] <= next_slot(read_pointer[t]);
+          read_select[t] <= {read_select[t][MERGE_CREDITS-2:0], read_select[t][MERGE_CREDITS-1]};
         end
-        occupancy[t] <= occupancy[t] + (SLOT_W+1)'(merge_valid[t]) - (SLOT_W+1)'(pop[t]);
+        occupancy[t] <= occupancy_next[t];
+        held[t] <= occupancy_next[t] != '0;
+        bypass[t] <= occupancy_next[t] == '0;
       end
     end
   end
@@ -72,84 +98,85 @@ module wru_merger
 
   // An empty lane passes an arriving result straight to the beat, which saves
   // the credit a cycle. Its slot is still written, and the pointers step past it.
+  logic [RESULT_W-1:0] stored [TILES];
   logic [RESULT_W-1:0] head [TILES];
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      head[t] = (occupancy[t] == '0) ? merge_data[RESULT_W*t +: RESULT_W] : slot[t][read_pointer[t]];
+      stored[t] = '0;
+      for (int s = 0; s < MERGE_CREDITS; s++) begin
+        stored[t] = stored[t] | ({RESULT_W{read_select[t][s]}} & slot[t][s]);
+      end
+      head[t] = bypass[t] ? merge_data[RESULT_W*t +: RESULT_W] : stored[t];
     end
   end
 
-  // pick up to four tiles in round-robin order, one result each
-  logic [$clog2(TILES)-1:0] turn;
-  tile_set_t                waiting;
-  logic [ORDER_W-1:0]       order;
-  logic [3:0]               ahead [ORDER_W];
-  tile_set_t                pick [LANES];
-  logic                     queue_ready;
-  logic [LANES-1:0]         beat_mask;
+  // Pick up to four tiles in round-robin order, one result each. ahead holds,
+  // for each tile, the tiles before it in this turn, so a tile takes the lane
+  // given by the count of waiting tiles ahead of it.
+  tile_set_t                 turn;
+  tile_set_t                 ahead [TILES];
+  tile_set_t                 waiting;
+  tile_set_t                 pick [LANES];
+  tile_set_t                 served;
+  logic                      queue_ready;
+  logic [LANES-1:0]          beat_mask;
   logic [LANES*RESULT_W-1:0] beat_data;
-  logic                     push;
+  logic                      push;
 
   always_comb begin
+    waiting = held | merge_valid;
     for (int t = 0; t < TILES; t++) begin
-      waiting[t] = (occupancy[t] != '0) | merge_valid[t];
-      order[t] = waiting[t] & (t >= int'(turn));
-      order[t + TILES] = waiting[t] & (t < int'(turn));
-    end
-    for (int k = 0; k < LANES; k++) begin
-      pick[k] = '0;
-    end
-    for (int p = 0; p < ORDER_W; p++) begin
-      ahead[p] = 4'($countones(order & ORDER_W'((16'd1 << p) - 16'd1)));
       for (int k = 0; k < LANES; k++) begin
-        if (order[p] && ahead[p] == 4'(k)) begin
-          pick[k][p % TILES] = 1'b1;
-        end
+        pick[k][t] = waiting[t] & ($countones(waiting & ahead[t]) == k);
       end
+      served[t] = waiting[t] & ($countones(waiting & ahead[t]) < LANES);
     end
-    pop = '0;
     beat_data = '0;
     for (int k = 0; k < LANES; k++) begin
       beat_mask[k] = |pick[k];
       for (int t = 0; t < TILES; t++) begin
-        if (pick[k][t]) begin
-          beat_data[RESULT_W*k +: RESULT_W] = head[t];
-        end
-      end
-      if (queue_ready) begin
-        pop = pop | pick[k];
+        beat_data[RESULT_W*k +: RESULT_W] = beat_data[RESULT_W*k +: RESULT_W]
+          | ({RESULT_W{pick[k][t]}} & head[t]);
       end
     end
-    push = queue_ready & beat_mask[0];
+    pop = queue_ready ? served : '0;
+    push = queue_ready & (|waiting);
   end
 
   // next turn starts after the last tile served
-  tile_set_t last_pick;
+  tile_set_t last_served;
+  tile_set_t turn_next;
 
   always_comb begin
-    last_pick = pick[0];
-    for (int k = 1; k < LANES; k++) begin
-      if (beat_mask[k]) begin
-        last_pick = pick[k];
+    for (int t = 0; t < TILES; t++) begin
+      last_served[t] = served[t];
+      for (int other = 0; other < TILES; other++) begin
+        if (served[other] && ahead[other][t]) begin
+          last_served[t] = 1'b0;
+        end
       end
     end
+    turn_next = push ? {last_served[TILES-2:0], last_served[TILES-1]} : turn;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn <= '0;
-    end else if (push) begin
+      turn <= tile_set_t'(1);
       for (int t = 0; t < TILES; t++) begin
-        if (last_pick[t]) begin
-          turn <= (t == TILES - 1) ? '0 : ($clog2(TILES))'(t + 1);
-        end
+        ahead[t] <= order_ahead(tile_set_t'(1), t);
+      end
+    end else begin
+      turn <= turn_next;
+      for (int t = 0; t < TILES; t++) begin
+        ahead[t] <= order_ahead(turn_next, t);
       end
     end
   end
 
   // output register and skid register
   logic              skid_valid;
+  logic [LANES-1:0]  skid_lane;
   logic [BEAT_W-1:0] skid_beat;
   logic              main_free;
   logic              res_valid_next;
@@ -159,14 +186,17 @@ module wru_merger
   assign res_valid_next = main_free ? (skid_valid | push) : 1'b1;
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
 
+  // skid_lane copies skid_valid for the fanout of each lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_lane <= '0;
       queue_ready <= 1'b0;
     end else begin
       res_valid <= res_valid_next;
       skid_valid <= skid_valid_next;
+      skid_lane <= {LANES{skid_valid_next}};
       queue_ready <= ~skid_valid_next;
     end
   end
@@ -191,12 +221,22 @@ module wru_merger
   );
 
   always_ff @(posedge port_clk) begin
-    res_data <= skid_valid ? skid_beat[BEAT_W-1:LANES] : beat_data;
+    for (int k = 0; k < LANES; k++) begin
+      res_data[RESULT_W*k +: RESULT_W] <= skid_lane[k] ? skid_beat[LANES + RESULT_W*k +: RESULT_W]
+                                                       : beat_data[RESULT_W*k +: RESULT_W];
+    end
   end
 
+  // The skid register loads every cycle in which it is empty, because its
+  // contents count only once skid_valid is set. This keeps res_ready off its enables.
   always_ff @(posedge clk) begin
-    if (push && !main_free) begin
-      skid_beat <= {beat_data, beat_mask};
+    if (!skid_valid) begin
+      skid_beat[LANES-1:0] <= beat_mask;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (!skid_lane[k]) begin
+        skid_beat[LANES + RESULT_W*k +: RESULT_W] <= beat_data[RESULT_W*k +: RESULT_W];
+      end
     end
   end
 
@@ -204,10 +244,7 @@ module wru_merger
   logic buffers_empty;
 
   always_comb begin
-    buffers_empty = 1'b1;
-    for (int t = 0; t < TILES; t++) begin
-      buffers_empty = buffers_empty & (occupancy[t] == '0);
-    end
+    buffers_empty = ~(|held);
   end
 
   always_ff @(posedge clk) begin
