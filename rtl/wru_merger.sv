@@ -49,6 +49,7 @@ module wru_merger
   logic [SLOT_W:0]     occupancy [TILES];
   logic [SLOT_W:0]     occupancy_next [TILES];
   tile_set_t           held;
+  tile_set_t           held_next;
   tile_set_t           bypass;
   tile_set_t           pop;
 
@@ -63,6 +64,7 @@ module wru_merger
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       occupancy_next[t] = occupancy[t] + (SLOT_W+1)'(merge_valid[t]) - (SLOT_W+1)'(pop[t]);
+      held_next[t] = occupancy_next[t] != '0;
     end
   end
 
@@ -86,8 +88,8 @@ module wru_merger
           read_select[t] <= {read_select[t][MERGE_CREDITS-2:0], read_select[t][MERGE_CREDITS-1]};
         end
         occupancy[t] <= occupancy_next[t];
-        held[t] <= occupancy_next[t] != '0;
-        bypass[t] <= occupancy_next[t] == '0;
+        held[t] <= held_next[t];
+        bypass[t] <= ~held_next[t];
       end
     end
   end
@@ -116,7 +118,10 @@ module wru_merger
   // given by the count of waiting tiles ahead of it.
   tile_set_t                 turn;
   tile_set_t                 ahead [TILES];
+  tile_set_t                 held_ahead [TILES];
+  tile_set_t                 bypass_ahead [TILES];
   tile_set_t                 waiting;
+  tile_set_t                 waiting_ahead [TILES];
   tile_set_t                 pick [LANES];
   tile_set_t                 served;
   logic                      queue_ready;
@@ -127,10 +132,11 @@ module wru_merger
   always_comb begin
     waiting = held | merge_valid;
     for (int t = 0; t < TILES; t++) begin
+      waiting_ahead[t] = held_ahead[t] | (merge_valid & bypass_ahead[t]);
       for (int k = 0; k < LANES; k++) begin
-        pick[k][t] = waiting[t] & ($countones(waiting & ahead[t]) == k);
+        pick[k][t] = waiting[t] & ($countones(waiting_ahead[t]) == k);
       end
-      served[t] = waiting[t] & ($countones(waiting & ahead[t]) < LANES);
+      served[t] = waiting[t] & ($countones(waiting_ahead[t]) < LANES);
     end
     beat_data = '0;
     for (int k = 0; k < LANES; k++) begin
@@ -160,16 +166,21 @@ module wru_merger
     turn_next = push ? {last_served[TILES-2:0], last_served[TILES-1]} : turn;
   end
 
+  // held_ahead and bypass_ahead split ahead by the next held and bypass flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= tile_set_t'(1);
       for (int t = 0; t < TILES; t++) begin
         ahead[t] <= order_ahead(tile_set_t'(1), t);
+        held_ahead[t] <= '0;
+        bypass_ahead[t] <= order_ahead(tile_set_t'(1), t);
       end
     end else begin
       turn <= turn_next;
       for (int t = 0; t < TILES; t++) begin
         ahead[t] <= order_ahead(turn_next, t);
+        held_ahead[t] <= held_next & order_ahead(turn_next, t);
+        bypass_ahead[t] <= ~held_next & order_ahead(turn_next, t);
       end
     end
   end
