@@ -22,7 +22,6 @@ module wru_merger
 );
 
   localparam int SLOT_W = $clog2(MERGE_CREDITS);
-  localparam int BEAT_W = LANES + LANES * RESULT_W;
 
   typedef logic [TILES-1:0] tile_set_t;
   typedef logic [MERGE_CREDITS-1:0] slot_set_t;
@@ -185,69 +184,99 @@ module wru_merger
     end
   end
 
-  // output register and skid register
-  logic              skid_valid;
-  logic [LANES-1:0]  skid_lane;
-  logic [BEAT_W-1:0] skid_beat;
-  logic              main_free;
-  logic              res_valid_next;
-  logic              skid_valid_next;
+  // Two output entries take the beats in turn. An entry loads every cycle in
+  // which it is free, because its contents count only once it is full, so the
+  // entry gates are enabled from registered flags and res_ready drives no gate.
+  logic             both_full;
+  logic             main_free;
+  logic             res_valid_next;
+  logic             both_full_next;
+  logic             take;
+  logic             push_to_b;
+  logic             entry_a_free;
+  logic             entry_b_free;
+  logic [LANES-1:0] read_b;
 
   assign main_free = ~res_valid | res_ready;
-  assign res_valid_next = main_free ? (skid_valid | push) : 1'b1;
-  assign skid_valid_next = main_free ? 1'b0 : (skid_valid | push);
+  assign res_valid_next = main_free ? (both_full | push) : 1'b1;
+  assign both_full_next = main_free ? 1'b0 : (both_full | push);
+  assign take = res_valid & res_ready;
+  assign push_to_b = read_b[0] ^ res_valid;
 
-  // skid_lane copies skid_valid for the fanout of each lane
+  // read_b copies the output select for the fanout of each lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_lane <= '0;
+      both_full <= 1'b0;
       queue_ready <= 1'b0;
+      read_b <= '0;
+      entry_a_free <= 1'b1;
+      entry_b_free <= 1'b1;
     end else begin
       res_valid <= res_valid_next;
-      skid_valid <= skid_valid_next;
-      skid_lane <= {LANES{skid_valid_next}};
-      queue_ready <= ~skid_valid_next;
+      both_full <= both_full_next;
+      queue_ready <= ~both_full_next;
+      if (take) begin
+        read_b <= ~read_b;
+      end
+      if (entry_a_free) begin
+        entry_a_free <= ~(push & ~push_to_b);
+      end else begin
+        entry_a_free <= take & ~read_b[0];
+      end
+      if (entry_b_free) begin
+        entry_b_free <= ~(push & push_to_b);
+      end else begin
+        entry_b_free <= take & read_b[0];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_mask <= '0;
-    end else if (main_free) begin
-      res_mask <= skid_valid ? skid_beat[LANES-1:0] : beat_mask;
-    end
-  end
+  // entries
+  logic                      entry_a_clk;
+  logic                      entry_b_clk;
+  logic [LANES-1:0]          entry_a_mask;
+  logic [LANES-1:0]          entry_b_mask;
+  logic [LANES*RESULT_W-1:0] entry_a_data;
+  logic [LANES*RESULT_W-1:0] entry_b_data;
 
-  // the output data load through a clock gate, so res_ready drives a gate
-  // enable and not an enable on every data register
-  logic port_clk;
-
-  wru_clock_gate u_port_gate (
+  wru_clock_gate u_entry_a_gate (
     .clk         (clk),
-    .enable      (main_free | ~rst_n),
+    .enable      (entry_a_free | ~rst_n),
     .test_enable (scan_en),
-    .gclk        (port_clk)
+    .gclk        (entry_a_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      res_data[RESULT_W*k +: RESULT_W] <= skid_lane[k] ? skid_beat[LANES + RESULT_W*k +: RESULT_W]
-                                                       : beat_data[RESULT_W*k +: RESULT_W];
+  wru_clock_gate u_entry_b_gate (
+    .clk         (clk),
+    .enable      (entry_b_free | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (entry_b_clk)
+  );
+
+  always_ff @(posedge entry_a_clk) begin
+    if (!rst_n) begin
+      entry_a_mask <= '0;
+    end else begin
+      entry_a_mask <= beat_mask;
     end
+    entry_a_data <= beat_data;
   end
 
-  // The skid register loads every cycle in which it is empty, because its
-  // contents count only once skid_valid is set. This keeps res_ready off its enables.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat[LANES-1:0] <= beat_mask;
+  always_ff @(posedge entry_b_clk) begin
+    if (!rst_n) begin
+      entry_b_mask <= '0;
+    end else begin
+      entry_b_mask <= beat_mask;
     end
+    entry_b_data <= beat_data;
+  end
+
+  always_comb begin
+    res_mask = read_b[0] ? entry_b_mask : entry_a_mask;
     for (int k = 0; k < LANES; k++) begin
-      if (!skid_lane[k]) begin
-        skid_beat[LANES + RESULT_W*k +: RESULT_W] <= beat_data[RESULT_W*k +: RESULT_W];
-      end
+      res_data[RESULT_W*k +: RESULT_W] = read_b[k] ? entry_b_data[RESULT_W*k +: RESULT_W]
+                                                   : entry_a_data[RESULT_W*k +: RESULT_W];
     end
   end
 
@@ -263,7 +292,7 @@ module wru_merger
       empty <= 1'b1;
       results_accepted <= '0;
     end else begin
-      empty <= buffers_empty & ~res_valid & ~skid_valid & ~(|merge_valid);
+      empty <= buffers_empty & ~res_valid & ~both_full & ~(|merge_valid);
       results_accepted <= (res_valid && res_ready) ? 3'($countones(res_mask)) : 3'd0;
     end
   end
