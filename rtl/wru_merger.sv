@@ -22,6 +22,8 @@ module wru_merger
 );
 
   localparam int SLOT_W = $clog2(MERGE_CREDITS);
+  localparam int SELECT_W = 32;
+  localparam int SELECTS = LANES * RESULT_W / SELECT_W;
 
   typedef logic [TILES-1:0] tile_set_t;
   typedef logic [MERGE_CREDITS-1:0] slot_set_t;
@@ -187,15 +189,16 @@ module wru_merger
   // Two output entries take the beats in turn. An entry loads every cycle in
   // which it is free, because its contents count only once it is full, so the
   // entry gates are enabled from registered flags and res_ready drives no gate.
-  logic             both_full;
-  logic             main_free;
-  logic             res_valid_next;
-  logic             both_full_next;
-  logic             take;
-  logic             push_to_b;
-  logic             entry_a_free;
-  logic             entry_b_free;
-  logic [LANES-1:0] read_b;
+  logic               both_full;
+  logic               main_free;
+  logic               res_valid_next;
+  logic               both_full_next;
+  logic               take;
+  logic               push_to_b;
+  logic               entry_a_free;
+  logic               entry_b_free;
+  logic [SELECTS-1:0] read_a;
+  logic [SELECTS-1:0] read_b;
 
   assign main_free = ~res_valid | res_ready;
   assign res_valid_next = main_free ? (both_full | push) : 1'b1;
@@ -203,12 +206,15 @@ module wru_merger
   assign take = res_valid & res_ready;
   assign push_to_b = read_b[0] ^ res_valid;
 
-  // read_b copies the output select for the fanout of each lane
+  // read_a and read_b hold the output select one-hot, one copy for every
+  // SELECT_W bits of res_data, because the output path leaves room for a
+  // single gate after the flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       both_full <= 1'b0;
       queue_ready <= 1'b0;
+      read_a <= '1;
       read_b <= '0;
       entry_a_free <= 1'b1;
       entry_b_free <= 1'b1;
@@ -217,6 +223,7 @@ module wru_merger
       both_full <= both_full_next;
       queue_ready <= ~both_full_next;
       if (take) begin
+        read_a <= ~read_a;
         read_b <= ~read_b;
       end
       if (entry_a_free) begin
@@ -273,10 +280,10 @@ module wru_merger
   end
 
   always_comb begin
-    res_mask = read_b[0] ? entry_b_mask : entry_a_mask;
-    for (int k = 0; k < LANES; k++) begin
-      res_data[RESULT_W*k +: RESULT_W] = read_b[k] ? entry_b_data[RESULT_W*k +: RESULT_W]
-                                                   : entry_a_data[RESULT_W*k +: RESULT_W];
+    res_mask = ({LANES{read_a[0]}} & entry_a_mask) | ({LANES{read_b[0]}} & entry_b_mask);
+    for (int g = 0; g < SELECTS; g++) begin
+      res_data[SELECT_W*g +: SELECT_W] = ({SELECT_W{read_a[g]}} & entry_a_data[SELECT_W*g +: SELECT_W])
+                                       | ({SELECT_W{read_b[g]}} & entry_b_data[SELECT_W*g +: SELECT_W]);
     end
   end
 
