@@ -166,7 +166,7 @@ module wru_spill_port
   logic                     b_delivered;
 
   // address arbitration. The valids have internal copies (the busy flags), so
-  // the port flops drive the pins alone. An address is issued only into an
+  // the port flops drive only the pins. An address is issued only into an
   // empty port register, which keeps awready and arready off the arbitration.
   // A skid register would be faster but could show an address issued before
   // a core reset long after the drain has begun.
@@ -213,31 +213,54 @@ module wru_spill_port
 
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
-      awvalid <= 1'b0;
-      arvalid <= 1'b0;
-      aw_busy <= 1'b0;
-      ar_busy <= 1'b0;
       aw_turn <= '0;
       ar_turn <= '0;
     end else begin
       if (aw_issue) begin
-        awvalid <= 1'b1;
-        aw_busy <= 1'b1;
         aw_turn <= (aw_tile == tile_index_t'(TILES - 1)) ? '0 : aw_tile + tile_index_t'(1);
-      end else if (awready) begin
-        awvalid <= 1'b0;
-        aw_busy <= 1'b0;
       end
       if (ar_issue) begin
-        arvalid <= 1'b1;
-        ar_busy <= 1'b1;
         ar_turn <= (ar_tile == tile_index_t'(TILES - 1)) ? '0 : ar_tile + tile_index_t'(1);
-      end else if (arready) begin
-        arvalid <= 1'b0;
-        ar_busy <= 1'b0;
       end
     end
   end
+
+  // Each valid is the OR of a flop set by the issue and a flop that keeps an
+  // address the ready did not take, so each ready only gates the second one.
+  logic aw_issued;
+  logic aw_waiting;
+  logic ar_issued;
+  logic ar_waiting;
+  logic aw_pin_issued;
+  logic aw_pin_waiting;
+  logic ar_pin_issued;
+  logic ar_pin_waiting;
+
+  always_ff @(posedge clk) begin
+    aw_issued <= channel_rst_n & aw_issue;
+    aw_pin_issued <= channel_rst_n & aw_issue;
+    ar_issued <= channel_rst_n & ar_issue;
+    ar_pin_issued <= channel_rst_n & ar_issue;
+    if (awready) begin
+      aw_waiting <= 1'b0;
+      aw_pin_waiting <= 1'b0;
+    end else begin
+      aw_waiting <= channel_rst_n & aw_busy;
+      aw_pin_waiting <= channel_rst_n & aw_busy;
+    end
+    if (arready) begin
+      ar_waiting <= 1'b0;
+      ar_pin_waiting <= 1'b0;
+    end else begin
+      ar_waiting <= channel_rst_n & ar_busy;
+      ar_pin_waiting <= channel_rst_n & ar_busy;
+    end
+  end
+
+  assign aw_busy = aw_issued | aw_waiting;
+  assign ar_busy = ar_issued | ar_waiting;
+  assign awvalid = aw_pin_issued | aw_pin_waiting;
+  assign arvalid = ar_pin_issued | ar_pin_waiting;
 
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
@@ -270,30 +293,142 @@ module wru_spill_port
   logic [SPILL_LEN_W-1:0] beat_count;
   logic                   w_issue;
   logic                   w_last;
-  tile_index_t            w_tile;
 
   assign order_full = order_count == WRITE_COUNT_W'(WRITES_MAX);
-  assign w_tile = order_tile[order_read];
-  assign w_last = beat_count == order_len[order_read];
 
-  // W skid register
-  // The strobes are all ones or all zeros, so one register drives every
-  // wstrb pin, which keeps wready's load down. The data registers load
-  // through clock gates, so wready drives a gate enable and not 256 enables.
-  logic                    w_strobe;
+  // W head select
+  // The tile and entry at the head of the write order are held one-hot in
+  // registers computed a cycle ahead, so no lookup stands in front of the
+  // data multiplexer. The entry select has a copy for each quarter of the
+  // data, and the core reset enters through its own copies at the output.
+  localparam int ENTRIES = TILES * SLOTS;
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_W = SPILL_DATA_W / SELECT_COPIES;
+
+  logic [WRITE_ORDER_W-1:0] order_read_next;
+  tile_index_t              w_tile_next;
+  logic [SPILL_LEN_W-1:0]   w_len_next;
+  logic [SLOT_W-1:0]        read_pointer_next [TILES];
+  logic                     drain_mode_next;
+  logic                     channels_empty;
+  tile_set_t                w_tile_select;
+  logic [SPILL_LEN_W-1:0]   w_len;
+  logic [ENTRIES-1:0]       w_entry_select [SELECT_COPIES];
+  logic [SELECT_COPIES-1:0] w_data_rst_n;
+  logic [SPILL_DATA_W-1:0]  w_head_data;
+
+  assign w_last = beat_count == w_len;
+
+  always_comb begin
+    order_read_next = order_read;
+    if (!channel_rst_n) begin
+      order_read_next = '0;
+    end else if (w_issue && w_last) begin
+      order_read_next = order_read + WRITE_ORDER_W'(1);
+    end
+
+    // an address issued in this cycle may land in the next head
+    w_tile_next = order_tile[order_read_next];
+    w_len_next = order_len[order_read_next];
+    if (aw_issue && order_write == order_read_next) begin
+      w_tile_next = aw_tile;
+      w_len_next = head_len[aw_tile];
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      read_pointer_next[t] = buffers_clear ? '0 : read_pointer[t] + SLOT_W'(pop[t]);
+    end
+    drain_mode_next = ~drain_rst_n | (channel_rst_n & drain_mode & ~channels_empty);
+  end
+
+  always_ff @(posedge clk) begin
+    w_len <= w_len_next;
+    w_data_rst_n <= {SELECT_COPIES{rst_n}};
+    for (int t = 0; t < TILES; t++) begin
+      w_tile_select[t] <= w_tile_next == tile_index_t'(t);
+    end
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          w_entry_select[c][t * SLOTS + i] <= ~drain_mode_next & (w_tile_next == tile_index_t'(t)) & (read_pointer_next[t] == SLOT_W'(i));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    w_head_data = '0;
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          w_head_data[c * COPY_W +: COPY_W] = w_head_data[c * COPY_W +: COPY_W]
+            | ({COPY_W{w_entry_select[c][t * SLOTS + i]}} & slot_payload[t][i][c * COPY_W +: COPY_W]);
+        end
+      end
+    end
+  end
+
+  // W output entries
+  // Two entries hold the port beat and the beat behind it, and w_head
+  // selects the one at the pins, with a copy for each quarter of the data.
+  // An entry is written while it is free, so its clock gate is enabled from
+  // registered state and wready only selects the next value of a few
+  // single-bit flops. The strobes are all ones or all zeros, so one register
+  // in each entry drives every wstrb pin.
+  localparam int W_ENTRIES = 2;
+
   logic                    w_held;
-  logic [SPILL_DATA_W-1:0] w_held_data;
-  logic                    w_held_strobe;
-  logic                    w_held_last;
+  logic [SELECT_COPIES-1:0] w_head;
+  logic [W_ENTRIES-1:0]    w_entry_load;
+  logic [SPILL_DATA_W-1:0] w_entry_data [W_ENTRIES];
+  logic [W_ENTRIES-1:0]    w_entry_strobe;
+  logic [W_ENTRIES-1:0]    w_entry_last;
   logic [SPILL_DATA_W-1:0] w_next_data;
-  logic                    w_take;
+  logic                    w_fill;
 
   // while draining, open bursts are finished with empty strobes and no buffer is read
-  assign w_issue = ~w_held & (order_count != '0) & (drain_mode | ~drain_rst_n | head_write_data[w_tile]);
-  assign w_next_data = address_allowed ? head_payload[w_tile] : '0;
+  assign w_issue = ~w_held & (order_count != '0) & (drain_mode | ~drain_rst_n | (|(head_write_data & w_tile_select)));
 
-  // wready only loads the port register from the skid or the issue
-  assign w_take = ~w_busy | wready;
+  always_comb begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      w_next_data[c * COPY_W +: COPY_W] = w_head_data[c * COPY_W +: COPY_W] & {COPY_W{w_data_rst_n[c]}};
+    end
+  end
+
+  assign w_fill = w_held | w_issue;
+
+  // the head entry loads while the port is empty, the other while no beat waits
+  for (genvar e = 0; e < W_ENTRIES; e++) begin : w_entry
+    logic entry_clk;
+    logic [SPILL_DATA_W-1:0] data;
+
+    assign w_entry_load[e] = (w_head[0] == 1'(e)) ? ~w_busy : ~w_held;
+
+    wru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (w_entry_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= w_next_data;
+    end
+
+    assign w_entry_data[e] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < W_ENTRIES; e++) begin
+      if (!channel_rst_n) begin
+        w_entry_strobe[e] <= 1'b0;
+        w_entry_last[e] <= 1'b0;
+      end else if (w_entry_load[e]) begin
+        w_entry_strobe[e] <= address_allowed;
+        w_entry_last[e] <= w_last;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (aw_issue) begin
@@ -322,57 +457,55 @@ module wru_spill_port
     end
   end
 
+  // wready gates single terms prepared from registers
+  // The valid and w_busy are each the OR of a flop loaded by the fill and a
+  // flop that keeps a beat not taken, and w_head is the XOR of its stalled
+  // value and a flop that flips it on a taken beat. While the port is empty
+  // both entries load the same beat, so w_head may return to entry zero. A
+  // channel reset while the port is busy moves w_head to the other entry, as
+  // a taken beat would.
+  logic                     w_busy_filled;
+  logic                     w_busy_waiting;
+  logic                     w_pin_filled;
+  logic                     w_pin_waiting;
+  logic [SELECT_COPIES-1:0] w_head_base;
+  logic [SELECT_COPIES-1:0] w_head_flip;
+
   always_ff @(posedge clk) begin
-    if (!channel_rst_n) begin
-      wvalid <= 1'b0;
-      w_busy <= 1'b0;
+    w_busy_filled <= channel_rst_n & w_fill;
+    w_pin_filled <= channel_rst_n & w_fill;
+    w_head_base <= {SELECT_COPIES{w_busy}} & (w_head ^ {SELECT_COPIES{~channel_rst_n}});
+    if (wready) begin
+      w_busy_waiting <= 1'b0;
+      w_pin_waiting <= 1'b0;
       w_held <= 1'b0;
-      w_strobe <= 1'b0;
-      wlast <= 1'b0;
+      w_head_flip <= {SELECT_COPIES{channel_rst_n & w_busy}};
     end else begin
-      if (w_take) begin
-        wvalid <= w_held | w_issue;
-        w_busy <= w_held | w_issue;
-        w_strobe <= w_held ? w_held_strobe : address_allowed;
-        wlast <= w_held ? w_held_last : w_last;
-      end
-      w_held <= ~w_take & (w_held | w_issue);
+      w_busy_waiting <= channel_rst_n & w_busy;
+      w_pin_waiting <= channel_rst_n & w_busy;
+      w_held <= channel_rst_n & w_busy & w_fill;
+      w_head_flip <= '0;
     end
   end
 
-  logic w_port_clk;
-  logic w_skid_clk;
+  assign w_busy = w_busy_filled | w_busy_waiting;
+  assign wvalid = w_pin_filled | w_pin_waiting;
+  assign w_head = w_head_base ^ w_head_flip;
 
-  wru_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (w_take | ~channel_rst_n),
-    .test_enable (scan_en),
-    .gclk        (w_port_clk)
-  );
-
-  wru_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (~w_held | ~channel_rst_n),
-    .test_enable (scan_en),
-    .gclk        (w_skid_clk)
-  );
-
-  always_ff @(posedge w_port_clk) begin
-    wdata <= w_held ? w_held_data : w_next_data;
+  // entry select
+  always_comb begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      wdata[c * COPY_W +: COPY_W] = w_entry_data[w_head[c]][c * COPY_W +: COPY_W];
+    end
+    wlast = w_entry_last[w_head[0]];
   end
 
-  always_ff @(posedge w_skid_clk) begin
-    w_held_data <= w_next_data;
-    w_held_strobe <= address_allowed;
-    w_held_last <= w_last;
-  end
-
-  assign wstrb = {(SPILL_DATA_W/8){w_strobe}};
+  assign wstrb = {(SPILL_DATA_W/8){w_entry_strobe[w_head[0]]}};
 
   always_comb begin
     pop = '0;
     for (int t = 0; t < TILES; t++) begin
-      pop[t] = (aw_issue & aw_pick[t]) | (ar_issue & ar_pick[t]) | (w_issue & address_allowed & (w_tile == tile_index_t'(t)));
+      pop[t] = (aw_issue & aw_pick[t]) | (ar_issue & ar_pick[t]) | (w_issue & address_allowed & w_tile_select[t]);
     end
   end
 
@@ -429,14 +562,29 @@ module wru_spill_port
       bready <= 1'b0;
       rready <= 1'b0;
       responses_ready <= 1'b0;
-      writes_outstanding <= '0;
-      reads_outstanding <= '0;
     end else begin
       bready <= 1'b1;
       rready <= 1'b1;
       responses_ready <= 1'b1;
-      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(aw_busy & awready) - WRITE_COUNT_W'(b_taken);
-      reads_outstanding <= reads_outstanding + READ_COUNT_W'(ar_busy & arready) - READ_COUNT_W'(r_taken & r_last);
+    end
+  end
+
+  // An address accepted in the last cycle is added to its counter a cycle
+  // late, so each address ready loads one flop and no adder.
+  logic writes_accepted;
+  logic reads_accepted;
+
+  always_ff @(posedge clk) begin
+    if (!channel_rst_n) begin
+      writes_accepted <= 1'b0;
+      reads_accepted <= 1'b0;
+      writes_outstanding <= '0;
+      reads_outstanding <= '0;
+    end else begin
+      writes_accepted <= aw_busy & awready;
+      reads_accepted <= ar_busy & arready;
+      writes_outstanding <= writes_outstanding + WRITE_COUNT_W'(writes_accepted) - WRITE_COUNT_W'(b_taken);
+      reads_outstanding <= reads_outstanding + READ_COUNT_W'(reads_accepted) - READ_COUNT_W'(r_taken & r_last);
     end
   end
 
@@ -489,7 +637,6 @@ module wru_spill_port
   end
 
   // drain on core reset
-  logic channels_empty;
   logic buffers_empty;
 
   always_comb begin
@@ -499,7 +646,8 @@ module wru_spill_port
     end
   end
 
-  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & ~w_held & (order_count == '0) & (writes_outstanding == '0) & (reads_outstanding == '0);
+  assign channels_empty = ~aw_busy & ~ar_busy & ~w_busy & ~w_held & (order_count == '0)
+    & (writes_outstanding + WRITE_COUNT_W'(writes_accepted) == '0) & (reads_outstanding + READ_COUNT_W'(reads_accepted) == '0);
 
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
