@@ -49,6 +49,8 @@ module wru_distributor
   localparam int ORDER_W = 2 * ENGINES;
   localparam int RANKS = 11;
   localparam int SEARCH_START = 3;
+  localparam int READ_SPAN = 64;
+  localparam int READ_COPIES = (BEAT_W - CONTROL_W + READ_SPAN - 1) / READ_SPAN;
   localparam int LEVELS = 6;
   localparam int ROOM_LEVEL [LEVELS] = '{RING_SLOTS, RING_SLOTS * 15 / 16, RING_SLOTS * 7 / 8, RING_SLOTS * 3 / 4,
                                           RING_SLOTS / 2, RING_SLOTS / 4};
@@ -63,69 +65,92 @@ module wru_distributor
   // issue decision enables the wide beat registers. The head's valid and lane
   // flags have registers of their own, away from the wide slot selects,
   // because the lane decode starts from them.
-  logic                      main_valid;
-  logic [CONTROL_W-1:0]      main_control;
-  logic [BEAT_W-1:CONTROL_W] main_data;
-  logic [BEAT_W-1:0]         slot_beat [2];
-  logic [1:0]                slot_full;
-  logic [1:0]                slot_full_next;
-  logic                      write_slot;
-  logic                      read_slot;
-  logic                      read_slot_next;
-  logic                      row_ready_q;
-  logic                      push;
-  logic                      pop;
-  logic [BEAT_W-1:0]         row_beat;
+  logic                        main_valid;
+  logic [CONTROL_W-1:0]        main_control;
+  logic [BEAT_W-1:CONTROL_W]   main_data;
+  logic [BEAT_W-1:0]           slot_beat [2];
+  logic [1:0]                  slot_full;
+  logic                        write_slot;
+  logic                        written_slot;
+  logic                        read_slot;
+  logic                        read_slot_next;
+  logic [READ_COPIES-1:0][1:0] read_select;
+  logic                        row_ready_q;
+  logic                        row_ready_port;
+  logic                        pushed;
+  logic                        pop;
+  logic [BEAT_W-1:0]           row_beat;
 
   assign row_beat = {cfg_query, row_payload, row_key, row_id, row_end, row_start, row_mask};
-  assign push = row_valid & row_ready_q;
-  assign row_ready = row_ready_q;
-  assign main_data = slot_beat[read_slot][BEAT_W-1:CONTROL_W];
+  assign row_ready = row_ready_port;
   assign read_slot_next = read_slot ^ pop;
+  assign pushed = write_slot ^ written_slot;
 
-  always_comb begin
-    slot_full_next = slot_full;
-    if (push) begin
-      slot_full_next[write_slot] = 1'b1;
-    end
-    if (pop) begin
-      slot_full_next[read_slot] = 1'b0;
-    end
+  // the slot select has a one-hot copy for each part of the beat
+  for (genvar c = 0; c < READ_COPIES; c++) begin : read_part
+    localparam int LOW = CONTROL_W + c * READ_SPAN;
+    localparam int HIGH = (LOW + READ_SPAN < BEAT_W ? LOW + READ_SPAN : BEAT_W) - 1;
+
+    assign main_data[HIGH:LOW] = ({(HIGH - LOW + 1){read_select[c][0]}} & slot_beat[0][HIGH:LOW])
+                               | ({(HIGH - LOW + 1){read_select[c][1]}} & slot_beat[1][HIGH:LOW]);
   end
 
-  logic stream_open;
-  logic stream_open_next;
+  // The group state at the input is taken a cycle late from the slot that
+  // the beat went to, which keeps the row fields off the ready logic.
+  logic             stream_open;
+  logic             stream_was_open;
+  logic [LANES-1:0] pushed_mask;
+  logic             pushed_end;
 
-  // a group is open at the input after a beat with rows and no stream end
+  assign pushed_mask = slot_beat[written_slot][LANES-1:0];
+  assign pushed_end = slot_beat[written_slot][2*LANES];
+  assign stream_open = pushed ? ~pushed_end & (stream_was_open | (|pushed_mask)) : stream_was_open;
+
+  // Both outcomes of an input beat are formed from registers, and row_valid
+  // only selects between them at each register.
+  logic [1:0] write_onehot;
+  logic [1:0] read_onehot;
+  logic [1:0] full_without_row;
+  logic [1:0] full_with_row;
+  logic       ready_without_row;
+  logic       ready_with_row;
+
   always_comb begin
-    stream_open_next = stream_open;
-    if (push) begin
-      stream_open_next = ~row_end & (stream_open | (|row_mask));
-    end
+    write_onehot = row_ready_q ? (write_slot ? 2'b10 : 2'b01) : 2'b00;
+    read_onehot = pop ? (read_slot ? 2'b10 : 2'b01) : 2'b00;
+    full_without_row = slot_full & ~read_onehot;
+    full_with_row = (slot_full | write_onehot) & ~read_onehot;
+    ready_without_row = ~(&full_without_row) & ~hold & ~(spill_commit_pending & ~stream_open);
+    ready_with_row = ~(&full_with_row) & ~hold & ~(spill_commit_pending & (row_ready_q | ~stream_open));
   end
 
   // ready is registered, so it cannot look at the start flags of the beat it
   // takes. While a spill change is pending it stays low whenever no group is
   // open at the input, because the next beat must then begin a new group. A
   // beat taken while a change is pending counts as ending the group for one
-  // cycle, which keeps the row fields off the ready register.
+  // cycle, which keeps the row fields off the ready register. The port has a
+  // copy of ready that drives nothing else.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;
       write_slot <= 1'b0;
+      written_slot <= 1'b0;
       read_slot <= 1'b0;
+      read_select <= {READ_COPIES{2'b01}};
       main_valid <= 1'b0;
       row_ready_q <= 1'b0;
-      stream_open <= 1'b0;
+      row_ready_port <= 1'b0;
+      stream_was_open <= 1'b0;
     end else begin
-      slot_full <= slot_full_next;
-      if (push) begin
-        write_slot <= ~write_slot;
-      end
+      slot_full <= row_valid ? full_with_row : full_without_row;
+      write_slot <= row_valid ? write_slot ^ row_ready_q : write_slot;
+      written_slot <= write_slot;
       read_slot <= read_slot_next;
-      main_valid <= slot_full_next[read_slot_next];
-      row_ready_q <= ~(&slot_full_next) & ~hold & ~(spill_commit_pending & (push | ~stream_open));
-      stream_open <= stream_open_next;
+      read_select <= {READ_COPIES{read_slot_next, ~read_slot_next}};
+      main_valid <= row_valid ? full_with_row[read_slot_next] : full_without_row[read_slot_next];
+      row_ready_q <= row_valid ? ready_with_row : ready_without_row;
+      row_ready_port <= row_valid ? ready_with_row : ready_without_row;
+      stream_was_open <= stream_open;
     end
   end
 
@@ -153,18 +178,12 @@ module wru_distributor
   end
 
   // accepted row count, a cycle after the beat
-  logic             pushed;
-  logic [LANES-1:0] pushed_mask;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pushed <= 1'b0;
       rows_accepted <= '0;
     end else begin
-      pushed <= push;
       rows_accepted <= pushed ? 3'($countones(pushed_mask)) : 3'd0;
     end
-    pushed_mask <= row_mask;
   end
 
   // fields of the waiting beat
@@ -800,7 +819,7 @@ module wru_distributor
       idle <= 1'b1;
       any_held <= 1'b0;
     end else begin
-      idle <= ~(|slot_full) & ~push & ~dist_valid & all_free;
+      idle <= ~(|slot_full) & ~dist_valid & all_free & ~(row_valid & row_ready_q);
       any_held <= |held_next;
     end
   end
