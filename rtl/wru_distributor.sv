@@ -49,6 +49,8 @@ module wru_distributor
   localparam int ORDER_W = 2 * ENGINES;
   localparam int RANKS = 11;
   localparam int SEARCH_START = 3;
+  localparam int PROPOSAL_GROUP = 4;
+  localparam int SEARCH_COPIES = 2 + (RANKS + PROPOSAL_GROUP - 1) / PROPOSAL_GROUP;
   localparam int READ_SPAN = 64;
   localparam int READ_COPIES = (BEAT_W - CONTROL_W + READ_SPAN - 1) / READ_SPAN;
   localparam int LEVELS = 6;
@@ -59,6 +61,7 @@ module wru_distributor
   typedef logic [ENGINES-1:0] engine_set_t;
   typedef logic [3:0] rank_t;
   typedef engine_set_t [RANKS-1:0] ranks_t;
+  typedef logic [LANES:1] tally_t;
 
   // input buffer of two beats
   // A free slot loads the input in every cycle, so neither row_valid nor the
@@ -222,7 +225,7 @@ module wru_distributor
   engine_t                      reserve;
   engine_set_t                  reserve_onehot;
   logic                         reserve_valid;
-  engine_t                      search_from;
+  logic [SEARCH_COPIES-1:0][ENGINES-1:0] search_upper;
 
   // lane decode
   logic [LANES-1:0] lane_live;
@@ -506,7 +509,8 @@ module wru_distributor
   engine_t         found [2][LANES];
   engine_set_t     found_onehot [2][LANES];
   logic [2:0]      found_count [2];
-  logic [4:0]      ahead [2][ORDER_W];
+  tally_t          tally [2][ORDER_W];
+  tally_t          preceding;
   engine_set_t     room_next [LEVELS];
   engine_set_t     below [RANKS-1];
   ranks_t          rank_mask;
@@ -522,6 +526,17 @@ module wru_distributor
   engine_set_t     proposed_onehot;
   logic            proposed_valid;
   rank_t           proposed_rank;
+
+  function automatic tally_t tally_join(tally_t low, tally_t high);
+    tally_t sum;
+    for (int k = 1; k <= LANES; k++) begin
+      sum[k] = low[k] | high[k];
+      for (int j = 1; j < k; j++) begin
+        sum[k] = sum[k] | (low[j] & high[k - j]);
+      end
+    end
+    return sum;
+  endfunction
 
   // Ranks for a group that may fill the ring: an empty ring beside an empty
   // one, then beside one with less left to emit, by quarters of the ring,
@@ -556,16 +571,27 @@ module wru_distributor
     for (int s = 0; s < 2; s++) begin
       eligible[s] = avail[s] & class_q[s];
       for (int e = 0; e < ENGINES; e++) begin
-        order[s][e] = eligible[s][e] & (engine_t'(e) >= search_from);
-        order[s][e + ENGINES] = eligible[s][e] & (engine_t'(e) < search_from);
+        order[s][e] = eligible[s][e] & search_upper[s][e];
+        order[s][e + ENGINES] = eligible[s][e] & ~search_upper[s][e];
       end
+
+      // running counts of the engines in order, held up to a beat's worth
+      for (int p = 0; p < ORDER_W; p++) begin
+        tally[s][p] = tally_t'(order[s][p]);
+      end
+      for (int level = 0; (1 << level) < ORDER_W; level++) begin
+        for (int p = ORDER_W - 1; p >= (1 << level); p--) begin
+          tally[s][p] = tally_join(tally[s][p - (1 << level)], tally[s][p]);
+        end
+      end
+
       for (int k = 0; k < LANES; k++) begin
         found_onehot[s][k] = '0;
       end
       for (int p = 0; p < ORDER_W; p++) begin
-        ahead[s][p] = 5'($countones(order[s] & ORDER_W'((48'd1 << p) - 48'd1)));
+        preceding = (p == 0) ? '0 : tally[s][p - 1];
         for (int k = 0; k < LANES; k++) begin
-          if (order[s][p] && ahead[s][p] == 5'(k)) begin
+          if (order[s][p] && (k == 0 || preceding[k]) && !preceding[k + 1]) begin
             found_onehot[s][k][p % ENGINES] = 1'b1;
           end
         end
@@ -578,10 +604,7 @@ module wru_distributor
           end
         end
       end
-      found_count[s] = 3'd0;
-      for (int k = 0; k < LANES; k++) begin
-        found_count[s] = found_count[s] + 3'(|found_onehot[s][k]);
-      end
+      found_count[s] = 3'($countones(tally[s][ORDER_W - 1]));
     end
 
     for (int e = 0; e < ENGINES; e++) begin
@@ -602,8 +625,8 @@ module wru_distributor
     for (int c = 0; c < RANKS; c++) begin
       proposal_class[c] = proposal_avail & rank_mask[c];
       for (int e = 0; e < ENGINES; e++) begin
-        proposal_order[c][e] = proposal_class[c][e] & (engine_t'(e) >= search_from);
-        proposal_order[c][e + ENGINES] = proposal_class[c][e] & (engine_t'(e) < search_from);
+        proposal_order[c][e] = proposal_class[c][e] & search_upper[2 + c / PROPOSAL_GROUP][e];
+        proposal_order[c][e + ENGINES] = proposal_class[c][e] & ~search_upper[2 + c / PROPOSAL_GROUP][e];
       end
       proposal_pick[c] = '0;
       for (int p = 0; p < ORDER_W; p++) begin
@@ -766,7 +789,7 @@ module wru_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_count <= '0;
-      search_from <= engine_t'(SEARCH_START);
+      search_upper <= {SEARCH_COPIES{engine_set_t'(~((1 << SEARCH_START) - 1))}};
       for (int k = 0; k < LANES; k++) begin
         candidate[k] <= '0;
         candidate_onehot[k] <= '0;
@@ -799,8 +822,12 @@ module wru_distributor
       // as well as following the last engine found and keeps this path short.
       // It starts at engine 3 because the proposal, two cycles ahead of its
       // use, is the engine before it, so an idle unit gives the group that
-      // starts k cycles after reset engine k mod 12.
-      search_from <= (search_from == engine_t'(ENGINES - 1)) ? '0 : search_from + engine_t'(1);
+      // starts k cycles after reset engine k mod 12. It is held as the set of
+      // engines at or above it, in a copy for each search and for each group
+      // of proposal ranks, so the searches begin without a compare.
+      for (int c = 0; c < SEARCH_COPIES; c++) begin
+        search_upper[c] <= search_upper[c][ENGINES - 2] ? search_upper[c] << 1 : '1;
+      end
     end
   end
 
