@@ -98,8 +98,9 @@ module wru_distributor
                                | ({(HIGH - LOW + 1){read_select[c][1]}} & slot_beat[1][HIGH:LOW]);
   end
 
-  // The group state at the input is taken a cycle late from the slot that
-  // the beat went to, which keeps the row fields off the ready logic.
+  // A group is open at the input after a beat with rows and no stream end.
+  // The beat's flags are read a cycle late from the slot that it went to,
+  // which keeps the row fields off the ready logic.
   logic             stream_open;
   logic             stream_was_open;
   logic [LANES-1:0] pushed_mask;
