@@ -43,7 +43,7 @@ stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@
 # A layout stage repeats exactly only at a fixed thread count, so each level
 # keeps the count that its reference run used.
 $(BUILD)/wru_tile/%: THREADS = 6
-$(BUILD)/wru/%: THREADS = 8
+$(BUILD)/wru/%: THREADS = 6
 
 # level settings
 wru_tile_SCAN_CHAINS = $(TILE_SCAN_CHAINS)
