@@ -89,13 +89,26 @@ behind ``wru_clock_gate`` (the kit's ICG cell).
 
 Wide registers that hold their value between loads sit behind clock gates
 instead of load multiplexers. At the top these are the spill port's beat
-buffers, the distributor's two input slots, and the data registers of the
-result and W channels. The gates for the two port registers take
-``res_ready`` and ``spill_wready`` as enables, so each of those inputs drives
-one gate and not 768 or 256 register enables. The merger's lane buffers stay
-on load multiplexers: behind 36 gates they moved the top's mean clock
+buffers, the distributor's two input slots, and the two output entries of the
+result and W channels. Each output entry is written while it is free, through
+a gate whose enable comes from registers alone, and a registered one-hot
+select picks the entry that drives the pins. ``res_ready`` and
+``spill_wready`` therefore drive no gate enable, only the select and a few
+single-bit flops, because a gate's own clock arrives about 200 ps before its
+registers' and leaves an input no time to reach it. The merger's lane buffers
+stay on load multiplexers: behind 36 gates they moved the top's mean clock
 arrival at the slow corner from about 0.83 to 0.99 ns, some 60 ps further
 behind the registers at its ports, whose budgets count from that mean.
+
+Every top input port reaches its flops through at most one or two gates, with
+the other terms prepared in registers. The port budgets count from the mean
+clock arrival of the top's registers, about 0.8 ns down the tree at the slow
+corner, and the derate of both clock paths, with no reconvergence credit
+between the reference register and the capturing one, costs an input about
+110 to 130 ps of the cycle at the slow corner. At the fast corner the same
+derate asks about 90 ps of delay of every input path, which the hold buffers
+give at about twice that cost at the slow corner. A 400 ps spill input
+therefore keeps little more than one gate's delay.
 
 Data flow
 ---------
@@ -317,7 +330,9 @@ Clocks across the levels
 The tile's own tree takes about 330 ps at the slow corner from its ``clk``
 pin to its registers, and each tile view carries that latency. The top's tree
 is built against those views, so it drives each tile pin early enough that the
-tile's registers land on the top's registers. Every path across a tile edge
+tile's registers land on the top's registers. It is built of SLVT buffers and
+inverters, since a tree of LVT cells ended some 120 ps later at the slow
+corner and every port budget pays the derate of the whole tree. Every path across a tile edge
 runs from a register to a register, through the spine stage on one side and
 the tile port register on the other, so the two levels' mean register latency
 must agree within about 30 ps at the slow corner, and the skew on any one such
