@@ -255,7 +255,7 @@ $(BUILD)/wru_tile/routed.png: $(BUILD)/wru_tile/8_final.odb flow/picture.tcl
 	$(call routed_picture_env,wru_tile,0.25) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru_tile/routed_picture.log 2>&1
 
 $(BUILD)/wru/routed.png: $(BUILD)/wru/8_final.odb flow/picture.tcl
-	$(call routed_picture_env,wru,0.75) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru/routed_picture.log 2>&1
+	$(call routed_picture_env,wru,0.25) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru/routed_picture.log 2>&1
 
 $(BUILD)/wru_tile/placed.png: $(BUILD)/wru_tile/placed.def flow/picture.tcl
 	$(call picture_env,wru_tile,0.25) $(call openroad_cmd,flow/picture.tcl) > $(BUILD)/wru_tile/picture.log 2>&1
