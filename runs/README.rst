@@ -321,3 +321,43 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 305,898 (with tiles)
      - 014-top-clock-gates-and-input-rate
+   * - 15 (trial, first RTL round, tree cells left to the builder)
+     - ``wru``
+     - GDS
+     - -146.0
+     -
+     - +2.5
+     -
+     - 0
+     -
+     - 015-top-port-paths
+   * - 15 (trial, first RTL round, SLVT tree)
+     - ``wru``
+     - GDS
+     - -88.7
+     - -3.8
+     - +7.1
+     - 958
+     - 0
+     - 304,789 (with tiles)
+     - 015-top-port-paths
+   * - 15 (trial, row input register at the west edge)
+     - ``wru``
+     - detailed routing, stopped
+     -
+     -
+     -
+     - 2,637
+     - about 1,700
+     -
+     - 015-top-port-paths
+   * - 15 (top port paths, SLVT tree, shift-mode ECO; tile of run 14)
+     - ``wru``
+     - GDS
+     - -45.4
+     - -16.0
+     - +2.6
+     - 2,810
+     - 0
+     - 304,809 (with tiles)
+     - 015-top-port-paths
