@@ -10,87 +10,92 @@ BIST and scan across the floorplan. The specification is in `doc/plan.rst` and
 
 ![The tile after routing (run 13, drawn by `make pictures`): two engines' 16 SRAMs in facing pairs along the south edge, logic and fillers above, ports on the north edge facing the spine](doc/images/wru_tile_routed.png)
 
-**Status: neither level is signed off on the current RTL.** Run 14
-(`runs/014-top-clock-gates-and-input-rate.rst`) moved the top's wide
-holding registers behind clock gates, which brought the top's synthesis from
-97,459 to 84,421 cells, under its limit, and laid the top out again with
-`make flow` on run 13's tile. Flow figures: top setup -118.40 ps (TNS
--51.6 ns) and hold +4.07 ps, no router violation; the tile's are run 13's
-(setup +12.43 ps, hold +5.97 ps). A whole sign-off run of the tile and
-group runs at the top were made (`runs/014-signoff.txt`). The tile's whole run ended in
-SIGNOFF OPEN: 23 groups pass (slack at +17.1 ps setup and +4.7 ps hold,
-routing, DRC, LVS and the timing audits among them), bench and the
-gate-level runs are OPEN on the sustained run, and coverage and mutants are
-OPEN because that run fails.
-At the top, lock, design, size, structure,
-equiv, rtl, crossings, placement, parasitics, electrical and corners pass,
-bench is OPEN on the sustained run, and slack is OPEN on setup in func and
-mbist (-101.4 ps at the slow corner, 1,081 ends) and on shift hold (-6.4 ps,
-one end). The top's power, ir, grid, clocks, timing audits, macros, LVS, DRC
-and routing groups were not run on run 14's layout.
-The last whole tile run that ended in **SIGNOFF PASS**
-(`runs/008-signoff-wru_tile.txt`) was on run 8's layout and the RTL before
-run 13's mends.
+**Status: neither level is signed off on the current RTL.** Run 15
+(`runs/015-top-port-paths.rst`) reworked the top's input and output port
+logic (spill port, merger, distributor), named the top's clock tree cells and
+had the top's ECO rounds repair hold in shift mode too, and laid the top out
+again with `make flow`. The tile's RTL is unchanged and its stages, rerun
+for the new flow files, gave run 14's layout again. Flow figures: top setup
+-45.38 ps (TNS -16.0 ns) and hold +2.63 ps, no router violation; tile
++12.43 ps and +5.97 ps. At the top, sign-off's groups were run on run 15's
+layout (`runs/015-signoff.txt`): lock, design, size, structure, equiv, rtl,
+crossings, placement, macros, grid, power, electrical, parasitics and corners
+pass, slack is OPEN on setup alone (-31.6 ps in func and mbist at the slow
+corner, 422 ends; hold meets in every mode), and ir is OPEN on its `tool:`
+row (VDD 1.61%, VSS 1.71% at the tile instances). The clocks group had not
+ended when these figures were recorded, after about two hours, and the
+routing, LVS and DRC groups were not run on run 15's layout. The tile's last whole run
+(run 14, on the same tile layout) ended in SIGNOFF OPEN: 23 groups pass, and
+bench, gate-level runs, coverage and mutants are OPEN on the sustained run.
+No whole run of the top was made. The last whole tile run that ended in
+**SIGNOFF PASS** (`runs/008-signoff-wru_tile.txt`) was on run 8's layout and
+the RTL before run 13's mends.
 
 The bench's `sustained` run fails on the input rate. Groups of 1,024 rows
 among one-row groups and sizes of 1 to 1,024 reach 4,000 rows per 1,000
 cycles, but 512-row groups among one-row groups, run after the 1,024-row
-pattern, reach 3,945. The result port carries four results a cycle, as many
-as the input takes, so the backlog that the first pattern leaves never
-drains while rows come every cycle; run alone from reset, the 512-row
-pattern reads 4,000 (a copy of the bench, run 14).
+pattern, reach 3,945. In that pattern the result port is not the limit: one
+engine in four has an empty ring while the busy ones hold all their
+descriptors, and each stalled beat would have found an engine had the
+distributor's list of candidates been renewed in time (run 15's
+measurements).
 
-The top's setup does not close. Its worst paths run from the spill and row
-input ports, whose budgets count from the registers' mean clock arrival,
-832 ps down the top's tree at the slow corner in sign-off's timing, against
-captures about 110 ps earlier.
+The top's setup does not close. Every input's budget counts from the
+registers' mean clock arrival, about 0.8 ns down the top's tree at the slow
+corner, and the derate of both clock paths, with no reconvergence credit,
+costs it 110 to 130 ps at the slow corner and asks about 90 ps of hold delay
+at the fast one. Run 15's worst paths lie at -30 to -45 ps in the flow, in
+the distributor's row input and engine choice, the output selects and the
+spill read captures.
 The project's own drop check (`make check-ir`) stands in for sign-off's at
 the top (a `tool:` row). It draws each tile's current along its pin straps,
-through their 1,595 M7 crossings a rail, and reads VDD 0.425% and VSS 0.516%
-on run 14's layout with its own cell powers, against 1.5%.
+through their 1,595 M7 crossings a rail, and reads VDD 0.469% and VSS 0.548%
+on run 15's layout with its own cell powers, against 1.5%.
 
-![The top after placement (run 14, drawn by `make pictures` and scaled to 1,200 pixels): six tiles in two rows, the TSV field's keep-out in the spine below the middle column, west of its centre, and the top's cells along the spine, densest at its west end](doc/images/wru_placed.png)
+![The top after placement (run 15, drawn by `make pictures` and scaled to 1,200 pixels): six tiles in two rows, the TSV field's keep-out in the spine below the middle column, west of its centre, and the top's cells along the spine, in dense clusters west of the keep-out and in its east half](doc/images/wru_placed.png)
+
+![The top after routing (run 15, drawn by `make pictures` without the metal layers and scaled to 1,200 pixels): the spine's rows filled with cells and fillers between the two rows of tiles](doc/images/wru_routed.png)
 
 ![The top's supply grid over a 36 x 23 um window of the spine (run 10, build/flow20, drawn by flow/grid_picture.py): M9 straps hatched red, M8 straps blue, M5 green among the signal wires](doc/images/wru_grid.png)
 
-Figures are from run 14's layout (`build/flow`, built by `make flow` at
-commit db58450, whose RTL and flow files later commits leave unchanged; the
-tile's stages are run 13's), its sign-off runs and own checks, recorded in
-commit 1f1ed8f and the commits after it, unless a row names another run.
+Figures are from run 15's layout (`build/flow`, built by `make flow` at
+commit 308169f, whose RTL and layout stages later commits leave unchanged),
+its sign-off group runs and own checks, unless a row names another run.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The RTL
 has changed three times since, in 43c1f74 after the failing workload run and
 the gate-level runs' credit assertion (`runs/005-workload-and-pin-edges.rst`),
-in run 13's four mends, and in run 14's clock gates at the top. The outlines
+in run 13's four mends, in run 14's clock gates at the top and in run 15's
+port logic at the top. The outlines
 are unchanged.
 
 ## Targets and results
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +12.43 ps in the flow (run 13), +17.1 ps in sign-off; top -118.40 ps in the flow (TNS -51.6 ns), -101.4 ps in sign-off (1,081 ends, TNS -37.72 ns) | tile met, top open |
-| Hold after extraction, fast corner | slack at least 0 | tile +5.97 ps in the flow (run 13), +4.7 ps in sign-off; top +4.07 ps in the flow | met |
-| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (run 14, whole run); top: 51 of 54, func and mbist setup -101.4 ps at the slow corner (1,081 ends) and shift hold -6.4 ps at the slow corner (1 end, `csr_arvalid` to `u_registers.csr_rresp[0]`), every other mode and corner met (run 14) | tile met, top open |
-| Router violations | none | 0 at both levels in the router; tile 0 in sign-off's routing check (run 14, whole run); the top's routing check not run on run 14's layout (run 11's strips listed 679 router markers) | tile met, top open |
+| Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +12.43 ps in the flow (run 13), +17.1 ps in sign-off; top -45.38 ps in the flow (TNS -16.0 ns), -31.6 ps in sign-off (422 ends, TNS -3.42 ns) | tile met, top open |
+| Hold after extraction, fast corner | slack at least 0 | tile +5.97 ps in the flow (run 13), +4.7 ps in sign-off; top +2.63 ps in the flow, met in sign-off | met |
+| Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (run 14, whole run, on the layout that run 15 keeps); top: 52 of 54, func and mbist setup -31.6 ps at the slow corner (422 ends, from `row_valid` into `u_distributor.slot_full[1]`), every other mode and corner met, hold included (run 15) | tile met, top open |
+| Router violations | none | 0 at both levels in the router; tile 0 in sign-off's routing check (run 14, whole run); the top's routing check not run on run 15's layout (run 11's strips listed 679 router markers) | tile met, top open |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | `sustained` (three patterns back to back): 1,024-row groups among one-row groups 4,000, 512-row groups among one-row groups 3,945, sizes 1 to 1,024 4,000; the 512-row pattern alone from reset 4,000 (a copy of the bench, run 14); `workload` 4,000 (3,909 at seed 11); one-row and eight-row groups 4,000 (`short`) | open |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,581 (one session of 16 a tile), 10,257 (four sessions of four, run 7) | met (simulation) |
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,768 | met |
-| Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 84,421 synthesized; sign-off's size check passes (run 14) | met |
-| Unit size | about 300,000 cells, 96 macros | 671,029 synthesized cells (6 x 97,768 + 84,421), 96 macros | open (over twice the estimate) |
-| SLVT share | at most 25% at each level and over the unit | tile 15.61%, top 13.59%, unit 15.20% (`make check-levels`) | met |
-| Flat timing across both levels, every mode | no negative slack | func and mbist setup -117.12 ps (1,335 ends, inside the top), func and mbist hold -3.30 ps at the fast corner (6 ends inside the top, `u_spill_port.awlen` to `spill_awlen` and register port paths), shift hold -14.25 ps at the slow corner (1 end) (`make check-levels`) | open |
-| Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,886; every chain shifts (`make check-scan`) | open |
-| SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 61.3 ps fast, 123.5 ps slow (least over the 16 SRAMs, run 8); not measured on run 13's tile layout, which run 14 keeps | met on run 8's layout |
+| Synthesized cells, top's own logic | at most 90,000 (1.5 x the locked 60,000) | 74,143 synthesized; sign-off's size check passes (run 15) | met |
+| Unit size | about 300,000 cells, 96 macros | 660,751 synthesized cells (6 x 97,768 + 74,143), 96 macros | open (over twice the estimate) |
+| SLVT share | at most 25% at each level and over the unit | tile 15.61%, top 11.96%, unit 14.93% (`make check-levels`) | met |
+| Flat timing across both levels, every mode | no negative slack | func and mbist setup -47.76 ps (729 ends, inside the top, the worst from the W output select to `spill_wdata`); hold met in every mode at both corners (`make check-levels`) | open |
+| Scan | 64 chains, at most 1,500 flops each | tile chains 2,918, top chains 1,911; every chain shifts (`make check-scan`) | open |
+| SRAM clock advance (design review R8) | at least 40 ps at the fast corner | 61.3 ps fast, 123.5 ps slow (least over the 16 SRAMs, run 8); not measured on run 13's tile layout, which runs 14 and 15 keep | met on run 8's layout |
 | Tile utilization | 62% | 62% at floorplan, 71% routed; tile 295.5 x 157.7 um | met at floorplan |
 | Outline | 3:2, channels at most 12 um | 988.2 x 658.8 um, channels 10 um, spine 333 um | met |
 | TSV keep-out, pin sides, macro orientation, layers | as specified | held by `make check-floorplan` | met |
-| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in sign-off (run 14, whole run); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.425%, VSS 0.516% with its own cell powers (run 14); top in sign-off not run on run 14's layout (run 11: VDD 1.61%, VSS 1.71% at the tile instances, a `tool:` row) | tile met, top met in the own check and open in sign-off |
-| Coverage, lines and branches | 90% at each level | not run on run 14's RTL: sign-off runs coverage only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run; it passed at both levels on run 11's RTL) | open |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | not run on run 14's RTL, since sign-off runs mutants only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run); tile 27 of 30 (run 8); top 25 of 30 (run 10) on the RTL before run 13 | open |
-| Gate-level runs | every bench run on both netlists, random starts | tile: every run but `sustained` passes on both netlists from every start state (14 of 16 items, run 14, whole run), and `sustained` reads the same 3,945; top not run on run 14's netlists | open |
+| Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in sign-off (run 14, whole run); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.469%, VSS 0.548% with its own cell powers (run 15); top in sign-off VDD 1.61%, VSS 1.71% at the tile instances (run 15, a `tool:` row) | tile met, top met in the own check and open in sign-off |
+| Coverage, lines and branches | 90% at each level | not run on run 15's RTL: sign-off runs coverage only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run; it passed at both levels on run 11's RTL) | open |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | not run on run 15's RTL, since sign-off runs mutants only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run); tile 27 of 30 (run 8); top 25 of 30 (run 10) on the RTL before run 13 | open |
+| Gate-level runs | every bench run on both netlists, random starts | tile: every run but `sustained` passes on both netlists from every start state (14 of 16 items, run 14, whole run), and `sustained` reads the same 3,945; top not run on run 15's netlists | open |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
-| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass at both levels on run 14's layout; the project's own proofs end undecided | met by sign-off, own proofs open |
+| Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass at both levels (tile run 14, top run 15); the project's own proofs end undecided | met by sign-off, own proofs open |
 | Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
 
 ## Open items
@@ -100,27 +105,30 @@ one failure that it excuses. In short:
 
 - Input rate: 512-row groups among one-row groups, run after the 1,024-row
   pattern, reach 3,945 rows per 1,000 cycles (the bench's `sustained` run).
-  The result port takes no more results a cycle than the input takes rows,
-  so the first pattern's backlog stays, one-row groups wait behind long
-  groups on busy engines, and beats with four new groups find too few listed
-  engines. While this run fails, sign-off runs neither coverage nor mutants
-  at either level.
-- Top setup: -118.40 ps in the flow on run 14's layout, from the spill and
-  row input ports, whose budgets count from the registers' mean clock
-  arrival with no reconvergence credit. Sign-off reads -101.4 ps on 1,081 ends in func and mbist, and shift hold -6.4 ps on one end of the register port.
-- Flat timing: func and mbist setup -117.12 ps and hold -3.30 ps inside the
-  top, shift hold -14.25 ps.
-- Top drop in sign-off (run 11's layout): VDD 1.61%, VSS 1.71% at the tile
-  instances, where sign-off draws each tile's current. This is a `tool:` row;
+  One-row groups wait behind long groups on busy engines while some engines
+  stand empty, and beats with new groups find too few listed engines,
+  because the distributor's list of candidates is refilled a cycle late.
+  While this run fails, sign-off runs neither coverage nor mutants at either
+  level.
+- Top setup: -45.38 ps in the flow on run 15's layout and -31.6 ps in
+  sign-off (422 ends in func and mbist). Every input pays the derate of the
+  0.8 ns tree against the mean arrival that its budget counts from, and the
+  worst paths lie in the distributor's row input and engine choice, the
+  output selects and the spill read captures.
+- Flat timing: func and mbist setup -47.76 ps inside the top; hold meets.
+- Top drop in sign-off (run 15's layout, as on run 11's): VDD 1.61%, VSS
+  1.71% at the tile instances, where sign-off draws each tile's current. This is a `tool:` row;
   the own check passes.
 - Top routing check (run 11's layout): router markers that the router's own
-  check does not report, 679 in the strips that ran.
+  check does not report, 679 in the strips that ran. Not run on run 15's
+  layout, where its process passed 30 GB beside other groups and was stopped.
 - The unit is more than twice its cell estimate, so the scan chains are
   about twice their limit.
 - No whole sign-off run of the top on the current RTL, so levels, goals and
   record have no verdict at the top. The top's whole run takes about five and
   a half hours alone on this machine and must run alone: beside other runs
-  its sign-off process grew to 39 GB in run 14 and was stopped.
+  its sign-off process grew to 39 GB in run 14, and its routing check to
+  30 GB in run 15, and both were stopped.
 
 ## Building
 
