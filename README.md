@@ -23,8 +23,8 @@ crossings, placement, macros, grid, power, electrical, parasitics and corners
 pass, slack is OPEN on setup alone (-31.6 ps in func and mbist at the slow
 corner, 422 ends; hold meets in every mode), and ir is OPEN on its `tool:`
 row (VDD 1.61%, VSS 1.71% at the tile instances). The clocks group had not
-ended when these figures were recorded, after about two hours, and the
-routing, LVS and DRC groups were not run on run 15's layout. The tile's last whole run
+ended when these figures were recorded, after more than an hour on its
+audits, and the routing, LVS and DRC groups were not run on run 15's layout. The tile's last whole run
 (run 14, on the same tile layout) ended in SIGNOFF OPEN: 23 groups pass, and
 bench, gate-level runs, coverage and mutants are OPEN on the sustained run.
 No whole run of the top was made. The last whole tile run that ended in
