@@ -361,3 +361,13 @@ every run), and DRC is the detailed router's count of violations left.
      - 0
      - 304,809 (with tiles)
      - 015-top-port-paths
+   * - 16 (trial, top repair settings and SLVT cap; not the layout)
+     - ``wru``
+     - GDS
+     - -44.6
+     - -2.0
+     - +2.3
+     - 2,562
+     - 0
+     - 306,096 (with tiles)
+     - 016-whole-top-signoff-and-repair-trial
