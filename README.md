@@ -22,12 +22,23 @@ layout (`runs/015-signoff.txt`): lock, design, size, structure, equiv, rtl,
 crossings, placement, macros, grid, power, electrical, parasitics and corners
 pass, slack is OPEN on setup alone (-31.6 ps in func and mbist at the slow
 corner, 422 ends; hold meets in every mode), and ir is OPEN on its `tool:`
-row (VDD 1.61%, VSS 1.71% at the tile instances). The clocks group had not
-ended when these figures were recorded, after more than an hour on its
-audits, and the routing, LVS and DRC groups were not run on run 15's layout. The tile's last whole run
-(run 14, on the same tile layout) ended in SIGNOFF OPEN: 23 groups pass, and
-bench, gate-level runs, coverage and mutants are OPEN on the sustained run.
-No whole run of the top was made. The last whole tile run that ended in
+row (VDD 1.61%, VSS 1.71% at the tile instances). Run 16
+(`runs/016-whole-top-signoff-and-repair-trial.rst`, `runs/016-signoff.txt`)
+made the top's first whole sign-off run on run 15's layout. It had not ended
+when these figures were recorded, 5 h 20 min in. Of its groups, DRC (the
+kit's deck on 1,307 of 6,534 windows), LVS (metal and vias traced to the
+cells' pins), grid and macros pass, gatesim fails (7 of 16 items:
+`sustained` on both netlists, and every run of the synthesized netlist from
+start state seed2, where the core reset chain's random start bits release
+the tiles for two cycles), and bench, coverage, mutants and slack are OPEN as
+listed. The power, drop, routing, clocks and project groups had no
+verdict in it, and the routing and clocks groups have none on run 15's
+layout. A trial
+of other repair settings at the top (run 16) closed most ends but not the
+worst, failed hold across both levels and was not taken. The tile's last
+whole run (run 14, on the same tile layout) ended in SIGNOFF OPEN: 23 groups
+pass, and bench, gate-level runs, coverage and mutants are OPEN on the
+sustained run. The last whole tile run that ended in
 **SIGNOFF PASS** (`runs/008-signoff-wru_tile.txt`) was on run 8's layout and
 the RTL before run 13's mends.
 
@@ -38,7 +49,8 @@ pattern, reach 3,945. In that pattern the result port is not the limit: one
 engine in four has an empty ring while the busy ones hold all their
 descriptors, and each stalled beat would have found an engine had the
 distributor's list of candidates been renewed in time (run 15's
-measurements).
+measurements). A list renewed in every cycle reads 3,970 on that pattern
+(run 16, not taken into the RTL).
 
 The top's setup does not close. Every input's budget counts from the
 registers' mean clock arrival, about 0.8 ns down the top's tree at the slow
@@ -60,7 +72,8 @@ on run 15's layout with its own cell powers, against 1.5%.
 
 Figures are from run 15's layout (`build/flow`, built by `make flow` at
 commit 308169f, whose RTL and layout stages later commits leave unchanged),
-its sign-off group runs and own checks, unless a row names another run.
+its sign-off group runs, run 16's whole sign-off run on it and the own
+checks, unless a row names another run.
 
 **RTL freeze** was declared at da8b8a1 (`runs/004-full-pass.rst`): die
 988.2 x 658.8 um (0.651 mm2), tile 295.488 x 157.680 um (0.0466 mm2). The RTL
@@ -77,7 +90,7 @@ are unchanged.
 | Core clock, slow-corner setup after extraction (5% OCV, 25 ps) | slack at least 0 | tile +12.43 ps in the flow (run 13), +17.1 ps in sign-off; top -45.38 ps in the flow (TNS -16.0 ns), -31.6 ps in sign-off (422 ends, TNS -3.42 ns) | tile met, top open |
 | Hold after extraction, fast corner | slack at least 0 | tile +5.97 ps in the flow (run 13), +4.7 ps in sign-off; top +2.63 ps in the flow, met in sign-off | met |
 | Sign-off timing, every mode and corner | no negative slack | tile: 54 of 54 pass (run 14, whole run, on the layout that run 15 keeps); top: 52 of 54, func and mbist setup -31.6 ps at the slow corner (422 ends, from `row_valid` into `u_distributor.slot_full[1]`), every other mode and corner met, hold included (run 15) | tile met, top open |
-| Router violations | none | 0 at both levels in the router; tile 0 in sign-off's routing check (run 14, whole run); the top's routing check not run on run 15's layout (run 11's strips listed 679 router markers) | tile met, top open |
+| Router violations | none | 0 at both levels in the router; tile 0 in sign-off's routing check (run 14, whole run); the top's routing check has no verdict on run 15's layout (not reached in run 16's whole run; run 11's strips listed 679 router markers); the top's DRC and LVS pass in sign-off (run 16's whole run) | tile met, top open |
 | Sustained input rate, groups up to 1,024 rows | at least 4,000 rows per 1,000 cycles | `sustained` (three patterns back to back): 1,024-row groups among one-row groups 4,000, 512-row groups among one-row groups 3,945, sizes 1 to 1,024 4,000; the 512-row pattern alone from reset 4,000 (a copy of the bench, run 14); `workload` 4,000 (3,909 at seed 11); one-row and eight-row groups 4,000 (`short`) | open |
 | March C- over all 96 macros | at most 20,000 core cycles | 2,581 (one session of 16 a tile), 10,257 (four sessions of four, run 7) | met (simulation) |
 | Synthesized cells, tile | at most 135,000 (1.5 x the locked 90,000) | 97,768 | met |
@@ -93,7 +106,7 @@ are unchanged.
 | Static IR drop | 0.5% in the tile, 1.5% at the top, in `func` and `mbist` | tile func passes in sign-off (run 14, whole run); tile mbist VDD 0.449%, VSS 0.338% (run 7); top in the own check (`make check-ir`) VDD 0.469%, VSS 0.548% with its own cell powers (run 15); top in sign-off VDD 1.61%, VSS 1.71% at the tile instances (run 15, a `tool:` row) | tile met, top met in the own check and open in sign-off |
 | Coverage, lines and branches | 90% at each level | not run on run 15's RTL: sign-off runs coverage only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run; it passed at both levels on run 11's RTL) | open |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | not run on run 15's RTL, since sign-off runs mutants only on a bench whose every run passes (tile: OPEN on that item, run 14's whole run); tile 27 of 30 (run 8); top 25 of 30 (run 10) on the RTL before run 13 | open |
-| Gate-level runs | every bench run on both netlists, random starts | tile: every run but `sustained` passes on both netlists from every start state (14 of 16 items, run 14, whole run), and `sustained` reads the same 3,945; top not run on run 15's netlists | open |
+| Gate-level runs | every bench run on both netlists, random starts | tile: every run but `sustained` passes on both netlists from every start state (14 of 16 items, run 14, whole run), and `sustained` reads the same 3,945; top: 7 of 16 items (run 16's whole run on run 15's netlists): `sustained` fails on both netlists, and the synthesized netlist trips the tile's credit check from start state seed2 in every run, because the core reset chain starts with random bits; the routed netlist passes every other run from every start state | open |
 | Input to bank latency | at most 9 cycles | 8 by construction (`doc/plan.rst`); not measured | not measured |
 | Equivalence, routed netlist against RTL | proved | sign-off's equiv and rtl checks pass at both levels (tile run 14, top run 15); the project's own proofs end undecided | met by sign-off, own proofs open |
 | Scan shift through every chain, X after reset | every chain shifts, no unknown control output | 8 tile chains and 64 top chains shift (`make check-scan`); no X after reset on RTL and routed netlists (`make check-x`) | met |
@@ -114,21 +127,31 @@ one failure that it excuses. In short:
   sign-off (422 ends in func and mbist). Every input pays the derate of the
   0.8 ns tree against the mean arrival that its budget counts from, and the
   worst paths lie in the distributor's row input and engine choice, the
-  output selects and the spill read captures.
+  output selects and the spill read captures. A trial with higher repair
+  effort and area priced low (run 16) left 55 ends in sign-off but read
+  -38.6 ps, and failed hold across both levels at the spill inputs.
 - Flat timing: func and mbist setup -47.76 ps inside the top; hold meets.
 - Top drop in sign-off (run 15's layout, as on run 11's): VDD 1.61%, VSS
   1.71% at the tile instances, where sign-off draws each tile's current. This is a `tool:` row;
   the own check passes.
 - Top routing check (run 11's layout): router markers that the router's own
-  check does not report, 679 in the strips that ran. Not run on run 15's
-  layout, where its process passed 30 GB beside other groups and was stopped.
+  check does not report, 679 in the strips that ran. No verdict on run 15's
+  layout: stopped for memory beside other groups in run 15, and not reached
+  in run 16's whole run. DRC and LVS pass on run 15's layout.
 - The unit is more than twice its cell estimate, so the scan chains are
   about twice their limit.
-- No whole sign-off run of the top on the current RTL, so levels, goals and
-  record have no verdict at the top. The top's whole run takes about five and
-  a half hours alone on this machine and must run alone: beside other runs
-  its sign-off process grew to 39 GB in run 14, and its routing check to
-  30 GB in run 15, and both were stopped.
+- Power-up reset: the core reset chain is a plain shift register, so from
+  a random start its first output cycles are random and can release the
+  core while `rst_n` is held. From start state seed2 the synthesized top
+  netlist then trips the tile's credit check in every gate-level run. The
+  mend (a chain that an asserted reset clears at once) changes the top and
+  waits for its next layout.
+- No whole sign-off run of the top has ended, so routing, clocks, levels,
+  goals and record have no verdict on the current RTL (power passes in run
+  15's group run). Run 16's whole run on run 15's layout decided 23 groups
+  in 5 h 20 min, DRC and LVS among them, and ran one tool at a time after
+  its first two hours, behind timing audits of over an hour a mode. It must
+  run alone on this machine, whose memory it fills at its peaks.
 
 ## Building
 
